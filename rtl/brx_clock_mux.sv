@@ -1,0 +1,15 @@
+// ============================================================================
+// brx_clock_mux.sv    Static clock select for test mode
+// ============================================================================
+
+// The flow replaces this module with a fixed kit-cell mux.
+module brx_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  assign clk_out = select_test ? clk_test : clk_func;
+
+endmodule
