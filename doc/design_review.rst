@@ -1,0 +1,167 @@
+.. ==========================================================================
+.. design_review.rst   Faults found in the plan and their fixes
+.. ==========================================================================
+
+=========================
+Gloxinia-BRX plan review
+=========================
+
+1. Findings
+===========
+
+The plan was read against the requirements by reviewers who took no part in
+it, each working concrete cases through it by hand. The faults that they
+could show are listed below with the fix now in the specification and the
+test or run that covers each. Bench runs are named by their ``+test``
+value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Training got every other cycle (0.5 words per cycle against 0.778
+       arriving) with an output lag of 128 words. A 128-word preamble with
+       one rewind finished about 190 cycles after the output reached the
+       window, and the rewind read overwritten words.
+     - high
+     - Training issues in every cycle that the output job leaves free. The
+       lag R is 224 words, so a 240-word preamble gets one rewind after an
+       idle gap. Training ends at the last pass, the deadline, the overwrite
+       bound or, for repeat passes only, the next burst's first word. The
+       passes that fit are tabulated and the parser flags a descriptor
+       beyond them.
+     - ``bursts``, ``config``; replay scheduler model
+   * - 2
+     - Burst A's output runs R words into burst B. B's trained taps
+       replaced A's, so A's last words were equalized with B's taps.
+     - high
+     - A context FIFO of eight entries holds each burst's taps and
+       descriptor fields until its output is done. Accepted bursts never
+       overlap, which bounds the entries in use.
+     - ``bursts`` (short burst between long ones, different ONUs)
+   * - 3
+     - Three lanes hold marker N while the fourth is still locking. Their
+       buffers fill and drop N+1, and the roles swap every marker period
+       without a release. A corrupted sequence number starts the same loop.
+     - high
+     - Deskew starts only when all four lanes are up and have reported,
+       names one target after the reported number, and drops all four and
+       starts again when the holds do not all arrive in the window or a
+       lane passes the target.
+     - ``lane_reset``, ``lane_faults``; deskew model
+   * - 4
+     - A lane reset zeroes the write pointer while the core side keeps its
+       read pointer, so the core sees 26 words in a 16-word buffer.
+     - high
+     - A reset of either side flushes both through a request and
+       acknowledgement, and the lane side writes nothing until the
+       acknowledgement has returned and fallen. Each reset's minimum length
+       covers that round trip.
+     - ``lane_reset``, ``reset_phase``, ``random_start``; deskew model
+   * - 5
+     - The latency counted from the marker at the pins includes a fraction
+       of a lane period, so it takes two values over lane phases.
+     - medium
+     - The count starts at the first core edge after the lane edge that
+       writes the marker, a fixed number of lane edges after the pins.
+     - ``latency``
+   * - 6
+     - The kit's two-port regfile model is single-port with other pin
+       names, and both memory models OR new data into old and start at X.
+     - medium
+     - Own models of both macros with the LEF's pins, overwrite on write
+       and old data on a read of the address being written. The scheduler
+       never reads a word in its write cycle.
+     - every bench run (replay wrap-around, tap store rewrites)
+   * - 7
+     - Eight samples of -32 with every error sign negative give a partial
+       sum of +256, which wraps to -256 in 9 bits.
+     - medium
+     - A sample of -32 enters the FFE as -31, so a partial sum stays
+       within 248.
+     - ``bursts`` (full-scale preamble)
+   * - 8
+     - Five 16-bit taps need 80 bits and a tap store entry has 64.
+     - medium
+     - An entry holds the upper floor(64/TAPS) bits of each tap, at most
+       16.
+     - ``config`` (write-back then reuse)
+   * - 9
+     - The buses of ``u_lane0`` and ``u_lane1`` need 484 to 616 horizontal
+       wires, an 18 um band gives about 615 tracks before straps, and the
+       replay macros blocked the band's entry into the corner. With the
+       band counted the top landed near 36% utilization.
+     - high
+     - The taps are one shared bus. The band's height follows its track
+       demand at 70% use. The replay row stands below the band's level.
+       Top utilization is measured over the top's placement area, and the
+       partition aspect ratio and the band are set from the first
+       synthesis.
+     - top global route overflow map; floorplan check
+   * - 10
+     - Lane data is stable from 450 ps after a rising edge to 60 ps after
+       the next. A rising-edge capture after 350 ps of tree insertion needs
+       about 340 ps of hold delay on each of 196 inputs at SS.
+     - high
+     - Lane data is captured on the falling edge at the pins and retimed
+       to the rising edge.
+     - sign-off timing of the lane inputs at SS and FF; random lane phases
+       in every bench run
+
+2. Findings of the second review
+================================
+
+A second reading of the plan found four more cases. They were worked by
+hand against the plan, and each is answered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - Release waited for the last marker, so with lane 3 six words late
+       the output moved by 7 or 8 core cycles when measured from the other
+       lanes, while a count started at the latest lane's write showed no
+       spread.
+     - high
+     - Release is a fixed 10 cycles after the earliest lane's hold reaches
+       the top, which covers six words of skew. The latency count starts
+       at the earliest lane's write, and the buffer fill at release is
+       unchanged at 13 of 16.
+     - ``latency`` (random skew up to six words), ``lane_faults``
+   * - 12
+     - A 240-word preamble that follows a long burst gets only 64 free
+       cycles in its first 288, and the next burst's first word then ended
+       its only pass after about 162 words.
+     - high
+     - The next burst's first word ends only repeat passes. A first pass
+       runs until its last word, the deadline or the overwrite bound.
+     - ``bursts`` (short burst between long ones); replay scheduler model
+   * - 13
+     - Descriptors whose start passes during a deskew restart blocked the
+       queue until the 16-bit sequence number wrapped, about 173 ms.
+     - high
+     - A restart clears trained contexts and the burst in progress. After
+       release the training engine drops each queued descriptor whose first
+       word has passed beyond the replay buffer or whose deadline has
+       passed, by a modulo comparison, and keeps later ones.
+     - ``lane_reset``, ``random_start``
+   * - 14
+     - A delimiter that falls on a marker slot is erased, its correlation
+       is near zero and the burst is lost.
+     - medium
+     - The MAC must keep every possible delimiter position clear of marker
+       slots. The parser checks words V to V+W of each descriptor against
+       the slot positions and sets a status flag.
+     - ``config`` (marker-clash descriptor)
