@@ -1,0 +1,79 @@
+# ============================================================================
+# settings.tcl        brx_lane physical settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The core is sized from the scan netlist after ABC's buffers are removed.
+# Port buffers, the scan_en tree and timing repair added 7% to that area
+# in placement. An allowance of 8% lands the placed design at the target.
+set target_utilization  0.58
+set utilization_margin  0.03
+set growth_allowance    1.08
+set aspect_ratio        1.0
+if {[info exists ::env(ASPECT_RATIO)]} {
+  set aspect_ratio $::env(ASPECT_RATIO)
+}
+
+# Four rows of 0.27 um between die and core give the endcaps and the pin
+# escape on M4 and M5 room outside the rows.
+set core_margin_um      1.08
+
+set pin_script          flow/brx_lane/pins.tcl
+set lane_pin_side       WEST
+set core_pin_side       NORTH
+set lane_pins           {lane_data lane_rclk lane_rst_n lane_id}
+set lane_pin_layer      M4
+set core_pin_layer      M5
+
+# ----------------------------------------------------------------------------
+# Placement orientation at the top
+# ----------------------------------------------------------------------------
+
+# u_lane0 is mirrored about the y axis, the others are placed as drawn.
+# ASAP7 rows allow no 90 degree rotation.
+set allowed_orientations {R0 MY}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_layers         {M1 M2}
+set rail_width_um       0.018
+set strap_layers        {M5 M6}
+set strap_width_um      {0.12 0.288}
+set strap_spacing_um    {0.072 0.096}
+set strap_pitch_um      {5.4 5.4}
+set strap_offset_um     {0.300 0.513}
+set power_pin_layer     M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Without a fanout limit repair strings scan_en through a dozen slew
+# buffers in series, which misses its 700 ps bound.
+set max_fanout          24
+
+# Setup is repaired to 25 ps of slack at placement, which leaves room for
+# clock skew and hold buffers after the tree. It cost 5 um2 and 0.6 points
+# of SLVT against repair to zero.
+set setup_margin_ps     25
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set min_routing_layer   M2
+set max_routing_layer   M6
+set clock_layers        M4-M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chain_limit    1000
+set lane_chain_count    1
+set core_chain_count    2

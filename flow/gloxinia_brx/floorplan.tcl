@@ -1,0 +1,348 @@
+# ============================================================================
+# floorplan.tcl       Top die, notch, partitions, SRAMs and pins
+# ============================================================================
+
+source flow/gloxinia_brx/open_top.tcl
+source flow/gloxinia_brx/settings.tcl
+
+set build_dir $::env(BUILD_DIR)
+read_db $build_dir/scan.odb
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ABC's buffers are left to repair, which sizes them against real wires.
+remove_buffers
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+# Next value on a grid of this pitch and phase
+proc on_grid {value pitch phase} {
+  return [expr {$phase + ceil(($value - $phase) / $pitch - 1e-9) * $pitch}]
+}
+
+proc on_grid_below {value pitch phase} {
+  return [expr {$phase + floor(($value - $phase) / $pitch + 1e-9) * $pitch}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+foreach lib [$db getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+# ============================================================================
+# Sizes
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Partition and SRAM views
+# ----------------------------------------------------------------------------
+
+set lane [$db findMaster $partition_master]
+set lane_width  [um [$lane getWidth]]
+set lane_height [um [$lane getHeight]]
+
+# Partition K is the instance whose lane_rclk pin hangs on port lane_rclkK.
+set partitions [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $lane} {
+    continue
+  }
+  set net [[$inst findITerm lane_rclk] getNet]
+  foreach term [$net getBTerms] {
+    if {[regexp {^lane_rclk(\d)$} [$term getName] -> index]} {
+      dict set partitions $index $inst
+    }
+  }
+}
+if {[lsort [dict keys $partitions]] ne {0 1 2 3}} {
+  error "floorplan: partitions found for lanes [dict keys $partitions], expected 0 to 3"
+}
+
+set replay [$db findMaster $replay_master]
+set replay_width  [um [$replay getWidth]]
+set replay_height [um [$replay getHeight]]
+
+set store [$db findMaster $tap_store_master]
+set store_width  [um [$store getWidth]]
+set store_height [um [$store getHeight]]
+
+# ----------------------------------------------------------------------------
+# North band from the bus width of u_lane0 and u_lane1
+# ----------------------------------------------------------------------------
+
+# Every signal net on a north-edge pin of the two partitions runs east
+# through the band to the corner. Nets that both partitions share (the taps,
+# configuration, target and reset) count once.
+set bus_nets [dict create]
+foreach index {0 1} {
+  set inst [dict get $partitions $index]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set on_north 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMax] == [$lane getHeight]} {
+          set on_north 1
+        }
+      }
+    }
+    if {$on_north} {
+      dict set bus_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set bus_wires [dict size $bus_nets]
+
+set tracks_per_row 0.0
+foreach layer $band_layers {
+  set tracks_per_row [expr {$tracks_per_row + [dict get $band_tracks_per_row $layer]}]
+}
+set track_rows  [expr {int(ceil($bus_wires / ($band_track_use * $tracks_per_row)))}]
+
+# ----------------------------------------------------------------------------
+# Notch and die
+# ----------------------------------------------------------------------------
+
+# Rounded down, so that the channels stay within their width
+set notch_width  [snap_down [expr {2 * $lane_width + $channel_um}] $site_width]
+set notch_height [snap_down [expr {2 * $lane_height + $channel_um}] $row_height]
+
+# Partition origins sit on the M4 and M5 grids (offset 0.012 um, pitch
+# 0.048 um), so that the partition pins stay on the top's tracks.
+set pitch        $m5_pitch_um
+set lane_low     [on_grid [expr {$notch_height + $notch_gap_um}] $pitch 0]
+set lane_top     [expr {$lane_low + $lane_height}]
+set east_x       [on_grid [expr {$notch_width + $notch_gap_um}] $pitch 0]
+set die_width    [snap [expr {$east_x + $lane_width}] $site_width]
+
+# ----------------------------------------------------------------------------
+# Band height for the target utilization
+# ----------------------------------------------------------------------------
+
+# The placement area is the corner and the band less the SRAMs with their
+# halos. Each row added to the band widens it by the die's width, since the
+# corner grows with it. The band takes the track height or the height that
+# brings the top to its target, whichever is greater.
+set cell_area 0.0
+set cells 0
+set replay_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $replay_master} {
+    incr replay_count
+  }
+  if {[$master isBlock]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr cells
+}
+set halo_area [expr {$replay_count * ($replay_width + 2 * $macro_halo_um) * ($replay_height + 2 * $macro_halo_um) \
+                     + ($store_width + 2 * $macro_halo_um) * ($store_height + 2 * $macro_halo_um)}]
+
+set needed_area [expr {$cell_area * $growth_allowance / $target_utilization}]
+set fixed_area  [expr {($die_width - $notch_width) * ($lane_top - $notch_height + $partition_halo_um + $core_margin_um) \
+                       + $notch_width * ($partition_halo_um + $core_margin_um) - $halo_area}]
+set fill_rows   [expr {int(ceil(($needed_area - $fixed_area) / $die_width / $row_height))}]
+set band_rows   [expr {max($track_rows, $fill_rows)}]
+set band_height [expr {$band_rows * $row_height}]
+set die_height  [snap [expr {$lane_top + $partition_halo_um + $band_height + $core_margin_um}] $row_height]
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_um $core_margin_um \
+                   [expr {$die_width - $core_margin_um}] [expr {$die_height - $core_margin_um}]]
+source $make_tracks
+
+# ============================================================================
+# Notch
+# ============================================================================
+
+# The die stays a rectangle in the database. The notch belongs to the PHY,
+# so it is blocked for placement and on every metal layer, and the hand-off
+# LEF draws the L.
+set notch [list 0 0 [expr {int(round($notch_width * $dbu))}] [expr {int(round($notch_height * $dbu))}]]
+set notch_blockage [odb::dbBlockage_create $block {*}$notch]
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$notch
+  }
+}
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+# Lanes are numbered as in the port names (u_lane0 to u_lane3). u_lane0 is
+# mirrored so that its lane pins face u_lane1 across the channel.
+# u_lane2 and u_lane3 face the notch's east edge with theirs. Mirrored
+# about y, a pin at local x lands at origin + width - x, which puts the
+# mirrored origin on its own phase of the grid.
+set mirror_phase [expr {fmod(2 * $m5_offset_um - $lane_width, $pitch) + $pitch}]
+set partition_places [dict create \
+  0 [list [on_grid 0 $pitch $mirror_phase] $lane_low MY] \
+  1 [list [on_grid_below [expr {$notch_width - $lane_width}] $pitch 0] $lane_low R0] \
+  2 [list $east_x 0.0 R0] \
+  3 [list $east_x [on_grid_below [expr {$notch_height - $lane_height}] $pitch 0] R0]]
+
+dict for {index place} $partition_places {
+  lassign $place x y orientation
+  set inst [dict get $partitions $index]
+  $inst setOrient $orientation
+  $inst setLocation [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}]
+  $inst setPlacementStatus FIRM
+}
+
+# ============================================================================
+# Replay row and tap store
+# ============================================================================
+
+# The six replay SRAMs stand in one row whose top is level with the
+# partitions' tops, so that the band's M4 and M6 tracks run on into the
+# corner above them. Each one's access channel lies west of it.
+set replays {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $replay_master} {
+    lappend replays [list [$inst getName] $inst]
+  }
+}
+set replays [lmap item [lsort -dictionary -index 0 $replays] {lindex $item 1}]
+
+set corner_west  $notch_width
+set corner_east  [expr {$die_width - $east_strip_um}]
+set replay_count [llength $replays]
+set access_width [expr {($corner_east - $corner_west - $replay_count * $replay_width) / $replay_count}]
+set replay_y     [snap_down [expr {$lane_top - $replay_height}] $row_height]
+
+set index 0
+foreach inst $replays {
+  set x [expr {$corner_west + $access_width + $index * ($replay_width + $access_width)}]
+  $inst setOrient R0
+  $inst setLocation [expr {int(round([snap_down $x $site_width] * $dbu))}] [expr {int(round($replay_y * $dbu))}]
+  incr index
+}
+
+# The tap store sits under the east end of the row, next to the parser,
+# with its west-side pins towards the corner.
+set store_inst ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_store_master} {
+    set store_inst $inst
+  }
+}
+set store_x [snap_down [expr {$corner_east - $store_width}] $site_width]
+set store_y [snap_down [expr {$replay_y - 2 * $macro_halo_um - $store_height}] $row_height]
+if {$store_y < $notch_height + $macro_halo_um} {
+  error "floorplan: the tap store does not fit under the replay row"
+}
+$store_inst setOrient R0
+$store_inst setLocation [expr {int(round($store_x * $dbu))}] [expr {int(round($store_y * $dbu))}]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ============================================================================
+# Rows and taps
+# ============================================================================
+
+# The top's cells belong in the corner and the band. Rows are kept above
+# the partitions' tops over the whole width, and east of the notch between
+# the notch's top and theirs. The channels and gaps hold wires only.
+set corner_west_dbu [expr {int(round($notch_width * $dbu))}]
+set corner_low_dbu  [expr {int(round($notch_height * $dbu))}]
+set band_low_dbu    [expr {int(round($lane_top * $dbu))}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $band_low_dbu} {
+    continue
+  }
+  set row_site [$row getSite]
+  set site_dbu [$row_site getWidth]
+  set name     [$row getName]
+  set orient   [$row getOrient]
+  set x_end    [$box xMax]
+  set y        [$box yMin]
+  odb::dbRow_destroy $row
+  if {$y >= $corner_low_dbu} {
+    set first [expr {int(ceil(double($corner_west_dbu) / $site_dbu)) * $site_dbu}]
+    set count [expr {($x_end - $first) / $site_dbu}]
+    odb::dbRow_create $block $name $row_site $first $y $orient HORIZONTAL $count $site_dbu
+  }
+}
+
+# Rows are cut around the partitions and the SRAMs. Pieces shorter than a
+# few taps (left in the halos where partitions meet) are dropped, since the
+# grid cannot reach their rails.
+cut_rows -endcap_master $tap_cell -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um \
+  -row_min_width 5.0
+
+set ::env(TAP_CELL_NAME)     $tap_cell
+set ::env(MACRO_ROWS_HALO_X) $macro_halo_um
+set ::env(MACRO_ROWS_HALO_Y) $macro_halo_um
+source $platform_dir/openRoad/tapcell.tcl
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+source flow/gloxinia_brx/pins.tcl
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+
+set corner_area [expr {($die_width - $notch_width) * ($die_height - $notch_height)}]
+set band_area   [expr {$notch_width * ($die_height - $lane_top)}]
+set placement_area [expr {$corner_area + $band_area - $halo_area}]
+
+set report [open $build_dir/floorplan.rpt w]
+puts $report [format "%-34s %10.3f x %.3f" "partition (um)" $lane_width $lane_height]
+puts $report [format "%-34s %10d" "band bus wires" $bus_wires]
+puts $report [format "%-34s %10d" "band rows for tracks" $track_rows]
+puts $report [format "%-34s %10d" "band rows for utilization" $fill_rows]
+puts $report [format "%-34s %10d (%.2f um)" "band rows" $band_rows $band_height]
+puts $report [format "%-34s %10.3f x %.3f" "notch (um)" $notch_width $notch_height]
+puts $report [format "%-34s %10.3f x %.3f" "die (um)" $die_width $die_height]
+puts $report [format "%-34s %10.3f x %.3f" "corner (um)" [expr {$die_width - $notch_width}] [expr {$die_height - $notch_height}]]
+puts $report [format "%-34s %10.3f x %.3f" "band (um)" $notch_width [expr {$die_height - $lane_top}]]
+puts $report [format "%-34s %10.3f" "replay access channel (um)" $access_width]
+puts $report [format "%-34s %10.1f" "corner area (um2)" $corner_area]
+puts $report [format "%-34s %10.1f" "band area (um2)" $band_area]
+puts $report [format "%-34s %10.1f" "macro area with halos (um2)" $halo_area]
+puts $report [format "%-34s %10.1f" "top placement area (um2)" $placement_area]
+puts $report [format "%-34s %10.1f" "row area (um2)" $row_area]
+puts $report [format "%-34s %10d" "standard cells" $cells]
+puts $report [format "%-34s %10.1f" "standard cell area (um2)" $cell_area]
+puts $report [format "%-34s %10.1f" "utilization at start (%)" [expr {100 * $cell_area / $placement_area}]]
+puts $report [format "%-34s %10.1f" "utilization with growth (%)" [expr {100 * $cell_area * $growth_allowance / $placement_area}]]
+close $report
+
+write_db $build_dir/floorplan.odb

@@ -1,0 +1,123 @@
+# ============================================================================
+# pdn.tcl             Top power mesh, straps and feed points
+# ============================================================================
+
+source flow/gloxinia_brx/open_top.tcl
+source flow/gloxinia_brx/settings.tcl
+
+set build_dir $::env(BUILD_DIR)
+read_db $build_dir/floorplan.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Supply connections
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# The M9 straps are the supply pins, where the bumps land.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid top -layer M1 -width $rail_width_um -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width_um -followpins
+foreach layer {M5 M6 M7 M8 M9} {
+  set strap [set [string tolower $layer]_strap]
+  add_pdn_stripe -grid top -layer $layer -width [dict get $strap width] \
+    -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
+    -offset [dict get $strap offset]
+}
+
+# The deck wants V6 cuts 45 nm apart and the default array puts them 34 nm
+# apart, and V8 arrays at the default pitch break the wire check. Both get
+# a wider cut pitch.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Partitions and SRAMs
+# ============================================================================
+
+# The partitions' M6 straps are their supply pins, crossed here by the M7
+# straps of the mesh.
+define_pdn_grid -name partitions -macro -cells $partition_master \
+  -halo [lrepeat 4 $partition_halo_um] -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# SRAM supply pins are M4 bars across the macro, met by the M5 straps.
+define_pdn_grid -name sram -macro -cells [list $replay_master $tap_store_master] \
+  -halo [lrepeat 4 $macro_halo_um] -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ============================================================================
+# Feed points
+# ============================================================================
+
+# One source a rail in every bump cell of 40 x 40 um, on the M9 strap
+# nearest the cell's centre. Cells that fall on the notch are skipped.
+set m9 [[[ord::get_db] getTech] findLayer M9]
+set die [$block getDieArea]
+set sources [open $build_dir/power_sources.txt w]
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $m9 && ![$box isVia]} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set points {}
+  for {set y [expr {$bump_pitch_um / 2}]} {$y * $dbu < [$die yMax]} {set y [expr {$y + $bump_pitch_um}]} {
+    unset -nocomplain last_x
+    for {set x [expr {$bump_pitch_um / 2}]} {$x * $dbu < [$die xMax]} {set x [expr {$x + $bump_pitch_um}]} {
+      set best ""
+      foreach strap $straps {
+        lassign $strap strap_x low high
+        if {$y * $dbu < $low || $y * $dbu > $high} {
+          continue
+        }
+        set distance [expr {abs($strap_x - $x * $dbu)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $strap_x]
+        }
+      }
+      # A strap near a cell edge can serve two cells, so points closer than
+      # one bump pitch along the row are dropped.
+      if {$best eq "" || [lindex $best 0] >= $bump_pitch_um * $dbu / 2} {
+        continue
+      }
+      set point_x [expr {[lindex $best 1] / double($dbu)}]
+      if {[info exists last_x] && $point_x - $last_x < $bump_pitch_um} {
+        continue
+      }
+      set last_x $point_x
+      lappend points [format {["M9", %.3f, %.3f]} $point_x $y]
+    }
+  }
+  puts $sources "sources.$net_name = \[[join $points {, }]\]"
+}
+close $sources
+
+write_db $build_dir/pdn.odb

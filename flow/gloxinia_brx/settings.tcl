@@ -1,0 +1,90 @@
+# ============================================================================
+# settings.tcl        gloxinia_brx physical settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Partition width and height come from the brx_lane abstract. The L of the
+# hand-off outline is the die less the lower-left notch, which holds the PHY.
+set partition_master    brx_lane
+
+# The channel between u_lane0 and u_lane1 takes both partitions' lane pins
+# (2 x 50 top ports) through its mouth on the notch's north edge. At every
+# second M5 track (0.096 um) they need 9.6 um, and 1.2 um each side keeps
+# them off the partitions' corners, which gives 12.0 um. The channel between
+# u_lane2 and u_lane3 uses the same width so that the notch is square.
+set channel_um          12.00
+
+# u_lane2 and u_lane3 stand off the notch's east edge, and u_lane0 and
+# u_lane1 off its north edge, by eight rows so that the lane wires can
+# leave the top pins and jog to the partition pins on M4 and M5.
+set notch_gap_um        2.16
+
+# Rows start one endcap row inside the die on every outer edge.
+set core_margin_um      1.08
+
+# North band over u_lane0 and u_lane1. Its least height follows the
+# horizontal track demand of their buses at 70% use (track_rows in
+# floorplan.tcl).
+set band_track_use      0.70
+set band_layers         {M2 M4 M6}
+
+# Free tracks per 0.27 um row: M2 has seven with one under the rail, M4 a
+# pitch of 0.048 um and M6 a pitch of 0.064 um less the share of the M6
+# power straps (two 0.288 um straps and their spacing in every 5.4 um).
+set band_tracks_per_row {M2 6.0 M4 5.625 M6 3.6}
+
+# The band grows beyond its track height when the top's cells need more
+# room. Taps, repair buffers and the later clock tree are allowed 8% on top
+# of the scan netlist, so that the placed top lands at its target.
+set target_utilization  0.52
+set growth_allowance    1.08
+
+# Placement keep-out around the partitions, SRAMs and the notch
+set partition_halo_um   1.08
+set macro_halo_um       1.08
+
+# Corner of the top region. Every replay SRAM has its own access channel on
+# its west side, where its 210 pins are. The east strip keeps the MAC,
+# decoder and status pins clear of macros.
+set replay_master       fakeregfile_128x64
+set tap_store_master    fakeram_256x64
+set east_strip_um       6.48
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_depth_um        0.240
+set m4_offset_um        0.012
+set m4_pitch_um         0.048
+set m5_offset_um        0.012
+set m5_pitch_um         0.048
+set lane_pin_tracks     2
+set edge_pin_tracks     4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M1 and M2 follow the rows, M5 and M6 are the top's own straps, M7 drops
+# the mesh onto the partitions' M6 pins, and M8 and M9 carry the mesh.
+set rail_width_um       0.018
+set m5_strap            {width 0.12  spacing 0.072 pitch 5.4   offset 0.300}
+set m6_strap            {width 0.288 spacing 0.096 pitch 5.4   offset 0.513}
+set m7_strap            {width 0.544 spacing 0.544 pitch 10.8  offset 2.000}
+set m8_strap            {width 1.6   spacing 1.6   pitch 21.6  offset 4.000}
+set m9_strap            {width 1.6   spacing 1.6   pitch 20.0  offset 4.000}
+
+# Feed points on the M9 straps, one per rail in every 40 x 40 um cell
+set bump_pitch_um       40.0
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+set min_routing_layer   M2
+set max_routing_layer   M7
+set clock_layers        M4-M7

@@ -1,0 +1,24 @@
+# ============================================================================
+# abstract.tcl        Abstract LEF and one corner's timing model
+# ============================================================================
+
+source flow/common/open.tcl
+
+set design    $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set corner    [lindex $corners 0]
+if {[llength $corners] != 1} {
+  error "abstract: load exactly one corner, not $corners"
+}
+
+read_db $build_dir/place.odb
+read_sdc $::env(SDC)
+source $set_rc_script
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}

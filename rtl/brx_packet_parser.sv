@@ -1,0 +1,292 @@
+// ============================================================================
+// brx_packet_parser.sv  MAC packets, configuration registers and status
+// ============================================================================
+
+module brx_packet_parser
+  import brx_pkg::*;
+  import brx_burst_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        reset_ahead,
+
+  input  logic [63:0] mac_data,
+  input  logic        mac_valid,
+  input  logic        mac_last,
+  output logic        mac_ready,
+
+  output logic        desc_push,
+  output descriptor_t desc_data,
+  input  logic        desc_full,
+
+  output logic        config_request,
+  output logic [7:0]  config_onu,
+  output logic [63:0] config_entry,
+  input  logic        config_grant,
+
+  output logic [3:0]  mu_shift,
+  output logic [14:0] target_amp,
+  output logic [3:0]  rel_shift,
+  output logic [31:0] delimiter,
+  output logic [7:0]  corr_threshold,
+
+  input  logic        flag_alignment,
+  input  logic        flag_dropped,
+  input  logic        flag_lost,
+  input  logic        flag_marker,
+  output logic [7:0]  sts_flags
+);
+
+  typedef enum logic [1:0] {FIRST, DESCRIPTOR, TAP_ENTRY, DROP} state_t;
+
+  localparam logic [7:0] TYPE_DESCRIPTOR = 8'h01;
+  localparam logic [7:0] TYPE_REGISTER   = 8'h02;
+  localparam logic [7:0] TYPE_TAP        = 8'h03;
+
+  state_t      state;
+  logic        accept;
+  logic [7:0]  beat_type;
+
+  assign accept    = mac_valid & mac_ready;
+  assign beat_type = mac_data[63:56];
+
+  // ==========================================================================
+  // First beat
+  // ==========================================================================
+
+  logic [7:0]  field_preamble;
+  logic [3:0]  field_window;
+  logic [7:0]  field_address;
+  logic [31:0] field_data;
+  logic        bad_descriptor;
+  logic        bad_register;
+  logic        bad_tap;
+  logic        bad_first;
+  logic        register_write;
+
+  assign field_preamble = mac_data[15:8];
+  assign field_window   = mac_data[7:4];
+  assign field_address  = mac_data[55:48];
+  assign field_data     = mac_data[31:0];
+
+  assign bad_descriptor = mac_last || |mac_data[31:27]
+                       || field_preamble < 8'd32 || field_preamble > 8'd240
+                       || field_window == 4'd0 || field_window > 4'd8;
+
+  always_comb begin
+    case (field_address)
+      8'h00:   bad_register = |field_data[31:4];
+      8'h01:   bad_register = |field_data[31:15];
+      8'h02:   bad_register = |field_data[31:4];
+      8'h03:   bad_register = 1'b0;
+      8'h04:   bad_register = |field_data[31:8];
+      8'h05:   bad_register = |field_data[31:8];
+      default: bad_register = 1'b1;
+    endcase
+    bad_register = bad_register || !mac_last || |mac_data[47:32];
+  end
+
+  assign bad_tap = mac_last || |mac_data[47:0];
+
+  always_comb begin
+    case (beat_type)
+      TYPE_DESCRIPTOR: bad_first = bad_descriptor;
+      TYPE_REGISTER:   bad_first = bad_register;
+      TYPE_TAP:        bad_first = bad_tap;
+      default:         bad_first = 1'b1;
+    endcase
+  end
+
+  assign register_write = accept && state == FIRST && beat_type == TYPE_REGISTER && !bad_register;
+
+  // Header of a two-beat packet
+  logic [7:0]  header_onu;
+  word_time_t  header_start;
+  logic [7:0]  header_preamble;
+  logic [3:0]  header_window;
+  logic [2:0]  header_extra_passes;
+  logic        header_write_back;
+
+  always_ff @(posedge clk) begin
+    if (accept && state == FIRST) begin
+      header_onu          <= mac_data[55:48];
+      header_start        <= {mac_data[47:32], mac_data[26:16]};
+      header_preamble     <= field_preamble;
+      header_window       <= field_window;
+      header_extra_passes <= mac_data[3:1];
+      header_write_back   <= mac_data[0];
+    end
+  end
+
+  // ==========================================================================
+  // Second beat of a descriptor
+  // ==========================================================================
+
+  word_time_t  previous_end;
+  logic        previous_valid;
+  word_time_t  gap;
+  logic [10:0] first_offset;
+  logic        overlap;
+  logic        clash;
+  logic        passes;
+  logic        bad_second;
+  logic        descriptor_ok;
+  logic        descriptor_kept;
+  logic        descriptor_waiting;
+  logic [15:0] kept_length;
+  logic        end_update;
+
+  assign gap          = header_start - previous_end;
+  assign first_offset = header_start[10:0] + 11'(header_preamble);
+  assign overlap      = previous_valid && (gap == '0 || gap[26]);
+  assign clash        = first_offset == 11'd0 || 12'(first_offset) + 12'(header_window) >= 12'(MARKER_PERIOD);
+  assign passes       = 11'(header_extra_passes) * 11'(header_preamble) > 11'd256
+                     || (previous_valid && header_extra_passes != 3'd0
+                         && ~|gap[26:8] && gap[7:0] < 8'(REPLAY_LAG));
+
+  assign bad_second      = !mac_last || |mac_data[63:16] || mac_data[15:0] == 16'd0;
+  assign descriptor_ok   = accept && state == DESCRIPTOR && !bad_second;
+  assign descriptor_kept = descriptor_ok && !overlap;
+
+  // A descriptor is pushed on its own acceptance edge when there is room
+  assign desc_push = (descriptor_kept || descriptor_waiting) && !desc_full;
+
+  assign desc_data.onu          = header_onu;
+  assign desc_data.start        = header_start;
+  assign desc_data.deadline     = header_start + 27'(header_preamble) + 27'(DEADLINE_OFFSET);
+  assign desc_data.preamble     = header_preamble;
+  assign desc_data.window       = header_window;
+  assign desc_data.extra_passes = header_extra_passes;
+  assign desc_data.write_back   = header_write_back;
+  assign desc_data.length       = descriptor_waiting ? kept_length : mac_data[15:0];
+
+  // The end word of a kept descriptor is only needed two beats later, so it
+  // is summed one edge after acceptance to keep the port path short.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      previous_valid     <= 1'b0;
+      descriptor_waiting <= 1'b0;
+      end_update         <= 1'b0;
+    end else begin
+      descriptor_waiting <= (descriptor_kept || descriptor_waiting) && desc_full;
+      end_update         <= descriptor_kept;
+      if (end_update) previous_valid <= 1'b1;
+    end
+
+    if (descriptor_kept) kept_length <= mac_data[15:0];
+    if (end_update) begin
+      previous_end <= header_start + 27'(header_preamble) + 27'(header_window) + 27'(kept_length);
+    end
+  end
+
+  // ==========================================================================
+  // Packet state and tap store write
+  // ==========================================================================
+
+  logic tap_accept;
+  logic drop_flag;
+  logic malformed;
+
+  assign tap_accept = accept && state == TAP_ENTRY && mac_last;
+  assign malformed  = (accept && state == FIRST && bad_first)
+                   || (accept && state == DESCRIPTOR && mac_last && bad_second)
+                   || (accept && state == DROP && mac_last && drop_flag);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state     <= FIRST;
+      drop_flag <= 1'b0;
+    end else if (accept) begin
+      case (state)
+        FIRST: begin
+          drop_flag <= 1'b0;
+          if (bad_first) state <= mac_last ? FIRST : DROP;
+          else if (beat_type == TYPE_DESCRIPTOR) state <= DESCRIPTOR;
+          else if (beat_type == TYPE_TAP) state <= TAP_ENTRY;
+        end
+        DESCRIPTOR, TAP_ENTRY: begin
+          state     <= mac_last ? FIRST : DROP;
+          drop_flag <= !mac_last;
+        end
+        default: begin
+          if (mac_last) state <= FIRST;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_request <= 1'b0;
+    end else if (tap_accept) begin
+      config_request <= 1'b1;
+    end else if (config_grant) begin
+      config_request <= 1'b0;
+    end
+
+    if (tap_accept) begin
+      config_onu   <= header_onu;
+      config_entry <= mac_data;
+    end
+  end
+
+  // ==========================================================================
+  // Ready
+  // ==========================================================================
+
+  logic waiting_next;
+  logic config_next;
+
+  assign waiting_next = (descriptor_kept || descriptor_waiting) && desc_full;
+  assign config_next  = tap_accept || (config_request && !config_grant);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mac_ready <= 1'b0;
+    end else begin
+      mac_ready <= !reset_ahead && !waiting_next && !config_next;
+    end
+  end
+
+  // ==========================================================================
+  // Registers and status
+  // ==========================================================================
+
+  logic [7:0] flags_set;
+  logic [7:0] flags_clear;
+
+  assign flags_set = {flag_marker,
+                      flag_lost,
+                      flag_dropped,
+                      descriptor_kept && passes,
+                      descriptor_kept && clash,
+                      descriptor_ok && overlap,
+                      malformed,
+                      flag_alignment};
+
+  assign flags_clear = (register_write && field_address == 8'h05) ? field_data[7:0] : 8'h00;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mu_shift       <= MU_SHIFT_RESET;
+      target_amp     <= TARGET_AMP_RESET;
+      rel_shift      <= REL_SHIFT_RESET;
+      delimiter      <= DELIMITER_RESET;
+      corr_threshold <= CORR_THRESHOLD_RESET;
+      sts_flags      <= '0;
+    end else begin
+      if (register_write) begin
+        case (field_address)
+          8'h00:   mu_shift       <= field_data[3:0];
+          8'h01:   target_amp     <= field_data[14:0];
+          8'h02:   rel_shift      <= field_data[3:0];
+          8'h03:   delimiter      <= field_data;
+          8'h04:   corr_threshold <= field_data[7:0];
+          default: ;
+        endcase
+      end
+      sts_flags <= (sts_flags & ~flags_clear) | flags_set;
+    end
+  end
+
+endmodule

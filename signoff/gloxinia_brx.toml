@@ -1,0 +1,154 @@
+# ============================================================================
+# gloxinia_brx.toml   Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/gloxinia_brx.limits.toml"
+design  = "designs/gloxinia_brx.json"
+
+[vars]
+lane_views = "build/brx_lane"
+
+[files]
+synth = "build/gloxinia_brx/synth.v"
+odb   = "build/gloxinia_brx/final.odb"
+gds   = "build/gloxinia_brx/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gloxinia_brx/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gloxinia_brx/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "sts_*"
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+load_ff   = 10
+
+# Clocks, resets and scan pins in func, bounded by set_max_delay
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# The tester's budget on every port in shift
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.040, 4.000]
+output_ns = [0.0, 4.000]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Partitions and SRAMs
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "brx_lane"
+lef  = "$lane_views/brx_lane.lef"
+gds  = "$lane_views/final.gds"
+lib  = { slow = "$lane_views/brx_lane_SS.lib", typical = "$lane_views/brx_lane_TT.lib", fast = "$lane_views/brx_lane_FF.lib" }
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in before the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "asynchronous core reset, synchronized by two flops at the top"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# One feed point a rail in every 40 x 40 um bump cell, on the M9 strap
+# nearest its centre, as the power grid stage lists them in
+# build/gloxinia_brx/power_sources.txt. The notch has none.
+[power]
+sources.VDD = [
+  ["M9", 188.280,  20.000],
+  ["M9", 228.280,  20.000],
+  ["M9", 188.280,  60.000],
+  ["M9", 228.280,  60.000],
+  ["M9", 188.280, 100.000],
+  ["M9", 228.280, 100.000],
+  ["M9", 188.280, 140.000],
+  ["M9", 228.280, 140.000],
+  ["M9",  28.280, 180.000],
+  ["M9",  68.280, 180.000],
+  ["M9", 108.280, 180.000],
+  ["M9", 148.280, 180.000],
+  ["M9", 188.280, 180.000],
+  ["M9", 228.280, 180.000],
+  ["M9",  28.280, 220.000],
+  ["M9",  68.280, 220.000],
+  ["M9", 108.280, 220.000],
+  ["M9", 148.280, 220.000],
+  ["M9", 188.280, 220.000],
+  ["M9", 228.280, 220.000],
+  ["M9",  28.280, 260.000],
+  ["M9",  68.280, 260.000],
+  ["M9", 108.280, 260.000],
+  ["M9", 148.280, 260.000],
+  ["M9", 188.280, 260.000],
+  ["M9", 228.280, 260.000],
+]
+sources.VSS = [
+  ["M9", 185.080,  20.000],
+  ["M9", 225.080,  20.000],
+  ["M9", 185.080,  60.000],
+  ["M9", 225.080,  60.000],
+  ["M9", 185.080, 100.000],
+  ["M9", 225.080, 100.000],
+  ["M9", 185.080, 140.000],
+  ["M9", 225.080, 140.000],
+  ["M9",  25.080, 180.000],
+  ["M9",  65.080, 180.000],
+  ["M9", 105.080, 180.000],
+  ["M9", 145.080, 180.000],
+  ["M9", 185.080, 180.000],
+  ["M9", 225.080, 180.000],
+  ["M9",  25.080, 220.000],
+  ["M9",  65.080, 220.000],
+  ["M9", 105.080, 220.000],
+  ["M9", 145.080, 220.000],
+  ["M9", 185.080, 220.000],
+  ["M9", 225.080, 220.000],
+  ["M9",  25.080, 260.000],
+  ["M9",  65.080, 260.000],
+  ["M9", 105.080, 260.000],
+  ["M9", 145.080, 260.000],
+  ["M9", 185.080, 260.000],
+  ["M9", 225.080, 260.000],
+]

@@ -1,0 +1,1258 @@
+// ============================================================================
+// gloxinia_brx_tb.sv  Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module gloxinia_brx_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam logic [31:0] PATTERN       = 32'hF6A1_3C5D;
+  localparam logic [30:0] SEED [4]      = '{31'h0A5F_3C21, 31'h1B64_7D32,
+                                            31'h2C71_8E43, 31'h3D8E_9F54};
+  localparam int          RESET_CYCLES  = 16;
+  localparam int          RELEASE_DELAY = 13;
+  localparam int          CASE_WORDS    = 8192;
+  localparam int          CASE_PACKETS  = 1024;
+
+  // The PHY switches lane data 250 ps after the rising edge, in the middle of
+  // the 60 ps to 450 ps window in which it may change.
+  localparam longint      DRIVE_PS      = 250;
+
+  // Lane resets switch 100 ps after a lane edge, clear of data changes.
+  localparam longint      LANE_RESET_PS = 100;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        scan_clk;
+  logic        test_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  wire  [15:0]  scan_out;
+  logic [3:0]  lane_rclk;
+  logic [3:0]  lane_rst_n;
+  logic [47:0] lane_data  [4];
+  logic [63:0] mac_data;
+  logic        mac_valid;
+  logic        mac_last;
+  wire          mac_ready;
+  wire  [127:0] sym_data;
+  wire          sym_valid;
+  wire          sym_start;
+  wire  [7:0]   sym_onu;
+  wire          sts_aligned;
+  wire  [15:0]  sts_align_seq;
+  wire  [3:0]   sts_lane_ok;
+  wire  [7:0]   sts_flags;
+
+  gloxinia_brx dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_clk      (scan_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .lane_rclk0    (lane_rclk[0]),
+    .lane_rclk1    (lane_rclk[1]),
+    .lane_rclk2    (lane_rclk[2]),
+    .lane_rclk3    (lane_rclk[3]),
+    .lane_rst_n0   (lane_rst_n[0]),
+    .lane_rst_n1   (lane_rst_n[1]),
+    .lane_rst_n2   (lane_rst_n[2]),
+    .lane_rst_n3   (lane_rst_n[3]),
+    .lane_data0    (lane_data[0]),
+    .lane_data1    (lane_data[1]),
+    .lane_data2    (lane_data[2]),
+    .lane_data3    (lane_data[3]),
+    .mac_data      (mac_data),
+    .mac_valid     (mac_valid),
+    .mac_last      (mac_last),
+    .mac_ready     (mac_ready),
+    .sym_data      (sym_data),
+    .sym_valid     (sym_valid),
+    .sym_start     (sym_start),
+    .sym_onu       (sym_onu),
+    .sts_aligned   (sts_aligned),
+    .sts_align_seq (sts_align_seq),
+    .sts_lane_ok   (sts_lane_ok),
+    .sts_flags     (sts_flags)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test_name;
+  string       case_name;
+  string       case_root;
+  int          error_count     = 0;
+  int          watchdog_cycles = 400000;
+  bit          setup_done      = 1'b0;
+  int unsigned random_state    = 1;
+
+  longint      core_ps      = 1000;
+  longint      core_half_ps = 500;
+  longint      lane_ps      = 1286;
+  longint      core_edges   = 0;
+
+  task automatic fail(string message);
+    error_count++;
+    if (error_count <= 20)
+      $display("ERROR at %.3f ns: %s", $realtime, message);
+  endtask
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  function automatic real ps_to_ns(longint value);
+    return real'(value) / 1000.0;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    core_clk = 1'b0;
+    wait (setup_done);
+    forever begin
+      #(ps_to_ns(core_half_ps)) core_clk = 1'b1;
+      #(ps_to_ns(core_ps - core_half_ps)) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #5 scan_clk = ~scan_clk;
+  end
+
+  always @(posedge core_clk) core_edges++;
+
+  // Core edge j (the value of core_edges after it) is at core_half_ps +
+  // (j - 1) core_ps, so every core edge falls on an even picosecond.
+  function automatic longint first_core_edge_after(longint time_ps);
+    return (time_ps - core_half_ps) / core_ps + 2;
+  endfunction
+
+  // ==========================================================================
+  // Lane streams
+  // ==========================================================================
+
+  // Lane K presents word stream_base + slot on its edge at lag_K + slot x
+  // lane_ps. Lags are odd, so no lane edge meets a core edge.
+  logic [26:0] stream_base = '0;
+
+  longint      lane_lag_ps   [4];
+  logic [26:0] lane_word_now [4];
+  longint      lane_edge_ps  [4];
+  logic [47:0] scramble_mask [4][2047];
+
+  longint      marker_edge_ps [4][256];
+  logic [15:0] marker_number  [4][256];
+
+  longint      lane_drift_ps  [4];
+  int          fault_kind     [4];
+  logic [15:0] fault_sequence [4];
+  int          fault_left     [4];
+
+  localparam int FAULT_NONE    = 0;
+  localparam int FAULT_DROP    = 1;
+  localparam int FAULT_CORRUPT = 2;
+
+  // Scrambler masks
+  initial begin
+    logic [30:0] state;
+    for (int lane = 0; lane < 4; lane++) begin
+      state = SEED[lane];
+      for (int word = 0; word < 2047; word++) begin
+        for (int bit_index = 0; bit_index < 48; bit_index++) begin
+          scramble_mask[lane][word][bit_index] = state[0];
+          state = {state[0] ^ state[3], state[30:1]};
+        end
+      end
+    end
+  end
+
+  function automatic longint lane_slot(int lane, longint edge_ps);
+    longint distance = edge_ps - lane_lag_ps[lane];
+    if (distance < 0)
+      return -((-distance + lane_ps - 1) / lane_ps);
+    return distance / lane_ps;
+  endfunction
+
+  function automatic longint align_up(int lane, longint time_ps);
+    longint phase = lane_lag_ps[lane] % lane_ps;
+    longint offset = ((phase - time_ps) % lane_ps + lane_ps) % lane_ps;
+    return time_ps + offset;
+  endfunction
+
+  task automatic present_word(int lane, longint edge_ps);
+    logic [26:0] word;
+    logic [15:0] number;
+    logic [47:0] value;
+
+    word   = stream_base + 27'(lane_slot(lane, edge_ps));
+    number = word[26:11];
+    lane_word_now[lane] = word;
+    lane_edge_ps[lane]  = edge_ps;
+
+    if (word[10:0] == 11'd0) begin
+      value = {PATTERN, number};
+      if (fault_left[lane] > 0 && number == fault_sequence[lane]) begin
+        if (fault_kind[lane] == FAULT_DROP)
+          value = {~PATTERN, number};
+        else
+          value = {PATTERN, number ^ 16'h0081};
+        fault_sequence[lane] = number + 16'd1;
+        fault_left[lane]--;
+      end
+      marker_edge_ps[lane][number[7:0]] = edge_ps;
+      marker_number[lane][number[7:0]]  = number;
+    end else begin
+      value = lane_samples(lane, word) ^ scramble_mask[lane][word[10:0] - 11'd1];
+    end
+    lane_data[lane] = value;
+  endtask
+
+  // A lag change stretches the next period, so a lane period never shrinks.
+  // A drift shortens (positive) or lengthens every period and moves the lag
+  // with it, so the lane runs off frequency with an unbroken word count.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    initial begin
+      longint edge_ps;
+      longint next_ps;
+      lane_rclk[lane] = 1'b0;
+      lane_data[lane] = '0;
+      wait (setup_done);
+      edge_ps = align_up(lane, 1);
+      #(ps_to_ns(edge_ps));
+      forever begin
+        lane_rclk[lane] = 1'b1;
+        #(ps_to_ns(DRIVE_PS));
+        present_word(lane, edge_ps);
+        #(ps_to_ns(lane_ps / 2 - DRIVE_PS));
+        lane_rclk[lane] = 1'b0;
+        if (lane_drift_ps[lane] != 0) begin
+          lane_lag_ps[lane] = lane_lag_ps[lane] - lane_drift_ps[lane];
+          next_ps = edge_ps + lane_ps - lane_drift_ps[lane];
+        end else begin
+          next_ps = align_up(lane, edge_ps + lane_ps);
+        end
+        #(ps_to_ns(next_ps - edge_ps - lane_ps / 2));
+        edge_ps = next_ps;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [191:0] case_words    [CASE_WORDS];
+  logic [83:0]  case_packets  [CASE_PACKETS];
+  logic [159:0] case_expected [CASE_WORDS];
+  logic [63:0]  case_meta     [1];
+
+  int          packet_count   = 0;
+  int          expected_count = 0;
+  int          window_length  = 0;
+  logic [7:0]  expected_flags = '0;
+  logic [7:0]  flags_mask     = '0;
+  int          expected_beats = 0;
+
+  task automatic load_case(string name);
+    string path;
+    case_name = name;
+    path      = {case_root, "/", name, "/"};
+
+    for (int i = 0; i < CASE_WORDS; i++) begin
+      case_words[i]    = '0;
+      case_expected[i] = {16'hFFFF, 144'h0};
+    end
+    for (int i = 0; i < CASE_PACKETS; i++)
+      case_packets[i] = {16'hFFFF, 68'h0};
+    case_meta[0] = '0;
+
+    $readmemh({path, "words.hex"}, case_words);
+    $readmemh({path, "packets.hex"}, case_packets);
+    $readmemh({path, "expected.hex"}, case_expected);
+    $readmemh({path, "meta.hex"}, case_meta);
+
+    packet_count = 0;
+    while (packet_count < CASE_PACKETS && case_packets[packet_count][83:68] != 16'hFFFF)
+      packet_count++;
+    expected_count = 0;
+    while (expected_count < CASE_WORDS && case_expected[expected_count][159:144] != 16'hFFFF)
+      expected_count++;
+    window_length  = int'(case_meta[0][15:0]);
+    expected_flags = case_meta[0][23:16];
+    flags_mask     = case_meta[0][31:24];
+    expected_beats = int'(case_meta[0][47:32]);
+
+    $display("case %s: window %0d cycles, %0d beats, %0d output words, flags %02h mask %02h",
+             name, window_length, packet_count, expected_count, expected_flags, flags_mask);
+    if (window_length == 0)
+      fail({"case ", name, " has no window"});
+  endtask
+
+  // ==========================================================================
+  // Case replay and checker
+  // ==========================================================================
+
+  logic [26:0] sample_origin = '0;
+  bit          samples_on    = 1'b0;
+
+  function automatic logic [47:0] lane_samples(int lane, logic [26:0] word);
+    logic [26:0] index;
+    if (!samples_on)
+      return '0;
+    index = word - sample_origin;
+    if (index >= 27'(CASE_WORDS))
+      return '0;
+    return case_words[index[12:0]][48 * lane +: 48];
+  endfunction
+
+  bit          engine_on        = 1'b0;
+  bit          aligned_seen     = 1'b0;
+  bit          case_running     = 1'b0;
+  bit          window_done      = 1'b0;
+  bit          draining         = 1'b0;
+  bit          loss_expected    = 1'b0;
+  bit          record_trace     = 1'b0;
+  int          case_cycle       = 0;
+  logic [15:0] case_align_seq   = '0;
+  int          release_count    = 0;
+  int          loss_count       = 0;
+  int          window_count     = 0;
+  int          window_errors    = 0;
+  int          interrupt_count  = 0;
+  longint      release_edge     = 0;
+  longint      first_start_edge = -1;
+  int          packet_index     = 0;
+  int          expected_index   = 0;
+  int          beats_accepted   = 0;
+  bit          in_packet        = 1'b0;
+
+  bit          valid_trace [65536];
+
+  logic [63:0] case_mac_data;
+  logic        case_mac_valid;
+  logic        case_mac_last;
+  logic [63:0] probe_mac_data;
+  logic        probe_mac_valid;
+  logic        probe_mac_last;
+
+  assign mac_valid = case_mac_valid | probe_mac_valid;
+  assign mac_data  = case_mac_valid ? case_mac_data : probe_mac_data;
+  assign mac_last  = case_mac_valid ? case_mac_last : probe_mac_last;
+
+  task automatic start_case();
+    case_running     = 1'b1;
+    draining         = 1'b0;
+    case_cycle       = 0;
+    case_align_seq   = sts_align_seq;
+    sample_origin    = {sts_align_seq, 11'd0};
+    samples_on       = 1'b1;
+    packet_index     = 0;
+    expected_index   = 0;
+    beats_accepted   = 0;
+    in_packet        = 1'b0;
+    window_errors    = error_count;
+    first_start_edge = -1;
+    window_done      = 1'b0;
+  endtask
+
+  // A lane-only interruption leaves the packet parser running, so the packet
+  // in flight is completed before the stream stops.
+  task automatic stop_case(bit keep_packet);
+    if (case_running && case_cycle <= window_length) begin
+      interrupt_count++;
+      $display("window of case %s stopped in cycle %0d, %0s", case_name, case_cycle,
+               error_count == window_errors ? "clean so far" : "with mismatches");
+    end
+    case_running = 1'b0;
+    samples_on   = 1'b0;
+    draining     = keep_packet && in_packet;
+    if (!keep_packet)
+      in_packet = 1'b0;
+    if (!draining)
+      case_mac_valid = 1'b0;
+  endtask
+
+  task automatic check_cycle();
+    logic [159:0] entry;
+    bit           listed;
+
+    if (case_cycle < window_length) begin
+      listed = expected_index < expected_count &&
+               int'(case_expected[expected_index][159:144]) == case_cycle;
+      if (listed) begin
+        entry = case_expected[expected_index];
+        expected_index++;
+        if (sym_valid !== 1'b1 || sym_start !== entry[128] || sym_onu !== entry[143:136] ||
+            sym_data !== entry[127:0])
+          fail($sformatf({"cycle %0d: expected valid 1 start %0d onu %02h data %032h,",
+                          " got valid %0d start %0d onu %02h data %032h"},
+                         case_cycle, entry[128], entry[143:136], entry[127:0],
+                         sym_valid, sym_start, sym_onu, sym_data));
+      end else if (sym_valid !== 1'b0 || sym_start !== 1'b0 || sym_onu !== 8'h00 ||
+                   sym_data !== '0) begin
+        fail($sformatf("cycle %0d: expected idle, got valid %0d start %0d onu %02h data %032h",
+                       case_cycle, sym_valid, sym_start, sym_onu, sym_data));
+      end
+      if (sts_lane_ok !== 4'hF && !loss_expected)
+        fail($sformatf("cycle %0d: sts_lane_ok %b in the window", case_cycle, sts_lane_ok));
+      if (sym_start === 1'b1 && first_start_edge < 0)
+        first_start_edge = core_edges;
+      if (record_trace)
+        valid_trace[case_cycle] = sym_valid;
+    end
+
+    if (case_cycle == window_length) begin
+      if (((sts_flags ^ expected_flags) & flags_mask) != 8'h00)
+        fail($sformatf("cycle %0d: sts_flags %02h, expected %02h under mask %02h",
+                       case_cycle, sts_flags, expected_flags, flags_mask));
+      if (beats_accepted != expected_beats)
+        fail($sformatf("cycle %0d: %0d beats accepted, expected %0d",
+                       case_cycle, beats_accepted, expected_beats));
+      if (expected_index != expected_count)
+        fail($sformatf("cycle %0d: %0d of %0d output words seen",
+                       case_cycle, expected_index, expected_count));
+      window_count++;
+      window_done = 1'b1;
+      $display("window %0d of case %s done at edge %0d (seq %04h), %0s",
+               window_count, case_name, core_edges, case_align_seq,
+               error_count == window_errors ? "clean" : "with mismatches");
+    end
+  endtask
+
+  task automatic drive_mac();
+    logic [83:0] entry;
+    logic [63:0] data;
+    bit          first_beat;
+
+    if ((!case_running && !draining) || packet_index >= packet_count) begin
+      case_mac_valid = 1'b0;
+      draining       = 1'b0;
+      return;
+    end
+
+    entry = case_packets[packet_index];
+    if (!draining && int'(entry[83:68]) > case_cycle) begin
+      case_mac_valid = 1'b0;
+      return;
+    end
+
+    first_beat = packet_index == 0 || case_packets[packet_index - 1][64];
+    data = entry[63:0];
+    if (first_beat && data[63:56] == 8'h01)
+      data[47:32] = data[47:32] + case_align_seq;
+    case_mac_valid = 1'b1;
+    case_mac_data  = data;
+    case_mac_last  = entry[64];
+
+    if (mac_ready === 1'b1) begin
+      packet_index++;
+      in_packet = !entry[64];
+      if (case_running && case_cycle < window_length)
+        beats_accepted++;
+      if (draining && entry[64])
+        draining = 1'b0;
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    if (engine_on) begin
+      if (sts_aligned === 1'b1 && !aligned_seen) begin
+        aligned_seen = 1'b1;
+        release_count++;
+        release_edge = core_edges;
+        start_case();
+        $display("release %0d at edge %0d, seq %04h", release_count, release_edge, sts_align_seq);
+      end else if (sts_aligned !== 1'b1 && aligned_seen) begin
+        aligned_seen = 1'b0;
+        loss_count++;
+        if (case_running && case_cycle <= window_length && !loss_expected)
+          fail($sformatf("alignment lost in cycle %0d of the window", case_cycle));
+        if (case_running)
+          stop_case(1'b1);
+      end
+
+      if (case_running)
+        check_cycle();
+      drive_mac();
+      if (case_running)
+        case_cycle++;
+    end
+  end
+
+  // ==========================================================================
+  // Reset monitors
+  // ==========================================================================
+
+  int          core_low_edges  = 0;
+  longint      core_rise_edge  = 0;
+  bit          rise_seen       = 1'b0;
+  longint      quiet_from_edge = 0;
+  bit          quiet_armed     = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b0)
+      core_low_edges++;
+    else
+      core_low_edges = 0;
+
+    if (engine_on && core_low_edges >= 8) begin
+      if (mac_ready !== 1'b0)
+        fail("mac_ready high during core reset");
+      if (sym_valid !== 1'b0)
+        fail("sym_valid high during core reset");
+    end
+    if (engine_on && rise_seen && core_edges - core_rise_edge >= 1 &&
+        core_edges - core_rise_edge <= 4 && mac_ready !== 1'b0)
+      fail($sformatf("mac_ready high %0d edges after core_rst_n rose",
+                     core_edges - core_rise_edge));
+
+    if (aligned_seen)
+      quiet_armed = 1'b0;
+    if (quiet_armed && core_edges >= quiet_from_edge && sym_valid !== 1'b0)
+      fail("sym_valid high between a reset and the next release");
+  end
+
+  task automatic arm_quiet();
+    quiet_armed     = 1'b1;
+    quiet_from_edge = core_edges + 32;
+  endtask
+
+  // ==========================================================================
+  // Reset drivers
+  // ==========================================================================
+
+  task automatic core_reset(int cycles);
+    @(negedge core_clk);
+    stop_case(1'b0);
+    core_rst_n = 1'b0;
+    arm_quiet();
+    repeat (cycles) @(negedge core_clk);
+    release_core();
+  endtask
+
+  task automatic release_core();
+    if (engine_on && (sts_flags !== 8'h00 || sts_aligned !== 1'b0))
+      fail($sformatf("core reset: sts_flags %02h, sts_aligned %0d at its end",
+                     sts_flags, sts_aligned));
+    core_rst_n     = 1'b1;
+    core_rise_edge = core_edges;
+    rise_seen      = 1'b1;
+  endtask
+
+  // Static event expressions keep the scheduler's trigger list short.
+  task automatic lane_edge(int lane);
+    case (lane)
+      0:       @(posedge lane_rclk[0]);
+      1:       @(posedge lane_rclk[1]);
+      2:       @(posedge lane_rclk[2]);
+      default: @(posedge lane_rclk[3]);
+    endcase
+  endtask
+
+  task automatic lane_reset(int lane, int cycles);
+    lane_edge(lane);
+    #(ps_to_ns(LANE_RESET_PS));
+    lane_rst_n[lane] = 1'b0;
+    repeat (cycles) lane_edge(lane);
+    #(ps_to_ns(LANE_RESET_PS));
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
+  task automatic lanes_reset(logic [3:0] mask, int cycles);
+    stop_case(1'b1);
+    arm_quiet();
+    fork
+      if (mask[0]) lane_reset(0, cycles);
+      if (mask[1]) lane_reset(1, cycles);
+      if (mask[2]) lane_reset(2, cycles);
+      if (mask[3]) lane_reset(3, cycles);
+    join
+  endtask
+
+  // Random lags, odd and within six words
+  task automatic new_lags();
+    for (int lane = 0; lane < 4; lane++)
+      lane_lag_ps[lane] = 1 + 2 * longint'(random_range(0, int'(3 * lane_ps) - 1));
+  endtask
+
+  // With every lane in reset the stream may jump, so the next marker reaches
+  // the earliest lane a few words after the lane resets end.
+  task automatic jump_stream(longint end_ps, int words_before);
+    longint      earliest;
+    logic [26:0] marker;
+    earliest = lane_lag_ps[0];
+    for (int lane = 1; lane < 4; lane++)
+      if (lane_lag_ps[lane] < earliest)
+        earliest = lane_lag_ps[lane];
+    marker = {lane_word_now[0][26:11] + 16'd2, 11'd0};
+    stream_base = marker - 27'(words_before) - 27'((end_ps - earliest) / lane_ps);
+  endtask
+
+  // Random lags for the lanes in mask
+  task automatic new_lags_for(logic [3:0] mask);
+    longint low;
+    longint high;
+    if (mask == 4'hF) begin
+      new_lags();
+      return;
+    end
+    low  = 1;
+    high = 6 * lane_ps - 1;
+    for (int lane = 0; lane < 4; lane++)
+      if (!mask[lane]) begin
+        if (lane_lag_ps[lane] - (6 * lane_ps - 2) > low)
+          low = lane_lag_ps[lane] - (6 * lane_ps - 2);
+        if (lane_lag_ps[lane] + (6 * lane_ps - 2) < high)
+          high = lane_lag_ps[lane] + (6 * lane_ps - 2);
+      end
+    for (int lane = 0; lane < 4; lane++)
+      if (mask[lane])
+        lane_lag_ps[lane] = low + 2 * longint'(random_range(0, int'((high - low) / 2)));
+  endtask
+
+  // Core and all lanes together. New lags and the stream jump are applied a
+  // few cycles into the reset, once the lane synchronizers hold it.
+  task automatic full_reset(bit probe);
+    stop_case(1'b0);
+    fork
+      lanes_reset(4'hF, RESET_CYCLES);
+      begin
+        core_reset(RESET_CYCLES);
+        if (probe)
+          probe_after_core_reset();
+      end
+      begin
+        wait_cycles(5);
+        new_lags();
+        jump_stream(now_ps() + longint'(RESET_CYCLES - 3) * lane_ps, 40);
+      end
+    join
+  endtask
+
+  // ==========================================================================
+  // Access after reset
+  // ==========================================================================
+
+  // The probe writes CORR_THRESHOLD with its reset value, so the case that
+  // follows sees the default.
+  task automatic probe_after_core_reset();
+    int waited;
+    probe_mac_data  = {8'h02, 8'h04, 16'h0000, 32'd160};
+    probe_mac_last  = 1'b1;
+    probe_mac_valid = 1'b1;
+    waited = 0;
+    while (waited < 32) begin
+      @(negedge core_clk);
+      waited++;
+      if (mac_ready === 1'b1)
+        break;
+    end
+    if (mac_ready !== 1'b1)
+      fail("probe beat not accepted within 32 cycles of the core reset");
+    else
+      $display("probe beat accepted %0d edges after core_rst_n rose", core_edges - core_rise_edge);
+    if (core_edges - core_rise_edge <= 4)
+      fail("probe beat accepted while the core is still in reset");
+    @(negedge core_clk);
+    probe_mac_valid = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Waits
+  // ==========================================================================
+
+  task automatic wait_release(int limit, string label);
+    int start = release_count;
+    int waited = 0;
+    while (release_count == start && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (release_count == start)
+      fail($sformatf("%s: no release within %0d cycles", label, limit));
+  endtask
+
+  task automatic wait_window(string label);
+    while (case_running && !window_done)
+      @(negedge core_clk);
+    @(negedge core_clk);
+    if (!window_done)
+      fail($sformatf("%s: window interrupted in cycle %0d", label, case_cycle));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_case_cycle(int cycle);
+    while (case_running && case_cycle < cycle)
+      @(negedge core_clk);
+  endtask
+
+  task automatic expect_release(string label);
+    wait_release(16000, label);
+    wait_window(label);
+  endtask
+
+  // ==========================================================================
+  // Latency
+  // ==========================================================================
+
+  int          latency_min   = 0;
+  int          latency_max   = 0;
+  int          latency_count = 0;
+
+  function automatic longint target_write_ps(int lane, logic [15:0] number);
+    if (marker_number[lane][number[7:0]] !== number)
+      return -1;
+    return marker_edge_ps[lane][number[7:0]] + 3 * lane_ps;
+  endfunction
+
+  function automatic longint earliest_write_ps(logic [15:0] number);
+    longint earliest = -1;
+    longint write_ps;
+    for (int lane = 0; lane < 4; lane++) begin
+      write_ps = target_write_ps(lane, number);
+      if (write_ps >= 0 && (earliest < 0 || write_ps < earliest))
+        earliest = write_ps;
+    end
+    return earliest;
+  endfunction
+
+  task automatic check_release_edge(string label);
+    longint write_ps;
+    longint c0;
+    write_ps = earliest_write_ps(case_align_seq);
+    if (write_ps < 0) begin
+      fail($sformatf("%s: no record of marker %04h", label, case_align_seq));
+      return;
+    end
+    c0 = first_core_edge_after(write_ps);
+    if (release_edge - c0 != longint'(RELEASE_DELAY))
+      fail($sformatf("%s: release at c0+%0d, expected c0+%0d",
+                     label, release_edge - c0, RELEASE_DELAY));
+  endtask
+
+  task automatic measure_latency(string label);
+    longint write_ps;
+    longint c0;
+    int     latency;
+    write_ps = earliest_write_ps(case_align_seq);
+    c0 = first_core_edge_after(write_ps);
+    check_release_edge(label);
+    if (first_start_edge < 0) begin
+      fail($sformatf("%s: no sym_start in the window", label));
+      return;
+    end
+    latency = int'(first_start_edge - c0);
+    $display("%s: lags %0d %0d %0d %0d ps, c0 edge %0d, release c0+%0d, latency %0d",
+             label, lane_lag_ps[0], lane_lag_ps[1], lane_lag_ps[2], lane_lag_ps[3],
+             c0, release_edge - c0, latency);
+    if (latency_count == 0 || latency < latency_min) latency_min = latency;
+    if (latency_count == 0 || latency > latency_max) latency_max = latency;
+    latency_count++;
+  endtask
+
+  // ==========================================================================
+  // Word rate
+  // ==========================================================================
+
+  // The longest stretch with no two idle cycles in a row is taken as the
+  // sustained stretch, and whole 625-cycle blocks from its start are counted.
+  task automatic report_word_rate();
+    int best_start = 0;
+    int best_length = 0;
+    int start = -1;
+    int last = -1;
+    int blocks;
+    int count;
+    for (int cycle = 0; cycle < window_length; cycle++) begin
+      if (valid_trace[cycle]) begin
+        if (start < 0 || cycle - last > 2)
+          start = cycle;
+        last = cycle;
+        if (last - start + 1 > best_length) begin
+          best_start  = start;
+          best_length = last - start + 1;
+        end
+      end
+    end
+    blocks = best_length / 625;
+    if (blocks == 0) begin
+      fail("workload: no sustained stretch of 625 cycles");
+      return;
+    end
+    for (int block = 0; block < blocks; block++) begin
+      count = 0;
+      for (int cycle = 0; cycle < 625; cycle++)
+        count += int'(valid_trace[best_start + 625 * block + cycle]);
+      if (count != 486)
+        fail($sformatf("workload: block %0d from cycle %0d holds %0d words",
+                       block, best_start + 625 * block, count));
+    end
+    count = 0;
+    for (int cycle = 0; cycle < 625 * blocks; cycle++)
+      count += int'(valid_trace[best_start + cycle]);
+    $display("workload: sustained stretch from cycle %0d, %0d cycles, %0d blocks",
+             best_start, best_length, blocks);
+    $display("FIGURE words_per_625_cycles %0d", count / blocks);
+  endtask
+
+  // ==========================================================================
+  // Power-up
+  // ==========================================================================
+
+  // Every reset is low from time zero. The first marker reaches the earliest
+  // lane a few words after the lane resets end.
+  task automatic power_up(bit worst_phase);
+    logic [15:0] number;
+    longint      slot;
+    longint      write_ps;
+    longint      phase;
+    int          early;
+    int          late;
+
+    // Stream and lags
+    number      = 16'(next_random());
+    stream_base = {number, 11'd0} - 27'd60;
+    if (worst_phase) begin
+      early = random_range(0, 3);
+      late  = (early + random_range(1, 3)) % 4;
+      slot  = 2 * 2048 + 60;
+      write_ps = (slot + 3) * lane_ps;
+      phase = ((core_half_ps - 1 - write_ps) % core_ps + core_ps) % core_ps;
+      for (int lane = 0; lane < 4; lane++)
+        lane_lag_ps[lane] = phase + 2 * longint'(random_range(0, int'(3 * lane_ps)));
+      lane_lag_ps[early] = phase;
+      lane_lag_ps[late]  = phase + 6 * lane_ps;
+    end else begin
+      new_lags();
+      phase = lane_lag_ps[0];
+      for (int lane = 1; lane < 4; lane++)
+        if (lane_lag_ps[lane] < phase)
+          phase = lane_lag_ps[lane];
+      stream_base = stream_base + 27'(phase / lane_ps);
+    end
+
+    // Clocks on, resets released
+    setup_done = 1'b1;
+    fork
+      begin
+        wait_cycles(12);
+        engine_on = 1'b1;
+        wait_cycles(RESET_CYCLES);
+        release_core();
+      end
+      release_lane(0, 20);
+      release_lane(1, 20);
+      release_lane(2, 20);
+      release_lane(3, 20);
+    join
+  endtask
+
+  task automatic release_lane(int lane, int edges);
+    repeat (edges) lane_edge(lane);
+    #(ps_to_ns(LANE_RESET_PS));
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_single(string label);
+    power_up(1'b0);
+    expect_release(label);
+  endtask
+
+  task automatic run_workload();
+    record_trace = 1'b1;
+    power_up(1'b0);
+    expect_release("workload");
+    record_trace = 1'b0;
+    report_word_rate();
+    $display("FIGURE cycles %0d", window_length);
+  endtask
+
+  task automatic run_latency();
+    power_up(1'b0);
+    wait_release(16000, "latency power-up");
+    wait_window("latency power-up");
+    measure_latency("latency power-up");
+    for (int trial = 1; trial <= 20; trial++) begin
+      full_reset(1'b0);
+      wait_release(16000, $sformatf("latency reset %0d", trial));
+      wait_window($sformatf("latency reset %0d", trial));
+      measure_latency($sformatf("latency reset %0d", trial));
+    end
+    if (latency_count == 0)
+      return;
+    $display("FIGURE marker_latency_cycles %0d", latency_max);
+    $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+    if (latency_max != latency_min)
+      fail($sformatf("latency ranges from %0d to %0d", latency_min, latency_max));
+  endtask
+
+  // Resets land while the last bursts of the case are still being sent, so
+  // each window is checked up to that point and the last one in full.
+  function automatic int traffic_cycle();
+    if (expected_count > 1)
+      return int'(case_expected[expected_count - 2][159:144]);
+    return window_length / 2;
+  endfunction
+
+  task automatic check_flag_zero_set(string label);
+    wait_cycles(48);
+    if (sts_flags[0] !== 1'b1)
+      fail({label, ": sts_flags bit 0 not set after the alignment was lost"});
+  endtask
+
+  task automatic run_lane_reset();
+    power_up(1'b0);
+    wait_release(16000, "lane_reset power-up");
+
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_case_cycle(traffic_cycle());
+      lanes_reset(4'b0001 << lane, RESET_CYCLES);
+      check_flag_zero_set($sformatf("lane %0d reset", lane));
+      wait_release(16000, $sformatf("lane %0d reset", lane));
+    end
+
+    wait_case_cycle(traffic_cycle());
+    lanes_reset(4'hF, RESET_CYCLES);
+    check_flag_zero_set("all lanes reset");
+    wait_release(16000, "all lanes reset");
+
+    wait_case_cycle(traffic_cycle());
+    core_reset(RESET_CYCLES);
+    probe_after_core_reset();
+    wait_release(16000, "core reset");
+
+    wait_case_cycle(traffic_cycle());
+    full_reset(1'b1);
+    expect_release("core and lane reset");
+  endtask
+
+  // Core resets step over the core cycles that follow one lane edge, and
+  // lane resets over the lane cycles that follow one core edge. Core reset
+  // edges avoid core edges and lane reset edges fall on even picoseconds, so
+  // neither meets an edge of the clock that samples it.
+  task automatic run_reset_phase();
+    longint start_ps;
+    int     lane;
+    power_up(1'b0);
+    wait_release(16000, "reset_phase power-up");
+
+    for (int step = 0; step < 5; step++) begin
+      wait_case_cycle(random_range(1, window_length - 1));
+      lane = random_range(0, 3);
+      lane_edge(lane);
+      start_ps = now_ps() + 3 * lane_ps + step * core_ps + 1 + 2 * step * 97;
+      if ((start_ps % 500) == 0)
+        start_ps += 2;
+      stop_case(1'b0);
+      #(ps_to_ns(start_ps - now_ps()));
+      core_rst_n = 1'b0;
+      arm_quiet();
+      #(ps_to_ns(RESET_CYCLES * core_ps));
+      release_core();
+      wait_release(16000, $sformatf("core reset step %0d", step));
+    end
+
+    for (int step = 0; step < 4; step++) begin
+      wait_case_cycle(random_range(1, window_length - 1));
+      lane = step;
+      @(posedge core_clk);
+      start_ps = now_ps() + step * lane_ps + 2 * step * 71 + 2;
+      stop_case(1'b1);
+      #(ps_to_ns(start_ps - now_ps()));
+      lane_rst_n[lane] = 1'b0;
+      arm_quiet();
+      #(ps_to_ns(RESET_CYCLES * lane_ps));
+      lane_rst_n[lane] = 1'b1;
+      if (step < 3)
+        wait_release(16000, $sformatf("lane %0d reset step %0d", lane, step));
+      else
+        expect_release($sformatf("lane %0d reset step %0d", lane, step));
+    end
+  endtask
+
+  task automatic run_lane_faults();
+    logic [15:0] predicted;
+    longint      write_ps;
+    longint      c0;
+    int          lane;
+
+    // Six words of skew at the worst phase, with a marker dropped in traffic
+    power_up(1'b1);
+    predicted = stream_base[26:11] + 16'd3;
+    wait_release(16000, "six-word skew");
+    if (sts_align_seq !== predicted)
+      $display("six-word skew: target %04h, not the predicted %04h", sts_align_seq, predicted);
+    write_ps = earliest_write_ps(case_align_seq);
+    c0 = first_core_edge_after(write_ps);
+    $display("FIGURE skew_write_to_c0_ps %0d", (c0 - 1) * core_ps + core_half_ps - write_ps);
+    check_release_edge("six-word skew");
+
+    lane = random_range(0, 3);
+    fault_kind[lane]     = FAULT_DROP;
+    fault_sequence[lane] = case_align_seq + 16'd1;
+    fault_left[lane]     = 1;
+    wait_window("six-word skew");
+    if (fault_left[lane] != 0)
+      fail("dropped marker: not sent inside the window");
+    if (loss_count != 0 || sts_flags[0] !== 1'b0)
+      fail("six-word skew and dropped marker: alignment lost");
+    $display("dropped marker %04h on lane %0d kept the alignment", case_align_seq + 16'd1, lane);
+
+    // The bursts case does not clear sts_flags, so the runs after a restart
+    // replay the resets case, which does.
+    stop_case(1'b1);
+    load_case("resets");
+
+    // Corrupted marker
+    lane = random_range(0, 3);
+    fault_kind[lane]     = FAULT_CORRUPT;
+    fault_sequence[lane] = lane_word_now[lane][26:11] + 16'd1;
+    fault_left[lane]     = 1;
+    loss_expected        = 1'b1;
+    while (fault_left[lane] != 0)
+      @(negedge core_clk);
+    wait_cycles(100);
+    if (aligned_seen)
+      fail("corrupted marker: alignment kept");
+    if (sts_flags[0] !== 1'b1 || sts_flags[7] !== 1'b1)
+      fail($sformatf("corrupted marker: sts_flags %02h, bits 0 and 7 expected", sts_flags));
+    loss_expected = 1'b0;
+    expect_release("corrupted marker");
+
+    // Three dropped markers
+    lane = random_range(0, 3);
+    fault_kind[lane]     = FAULT_DROP;
+    fault_sequence[lane] = lane_word_now[lane][26:11] + 16'd1;
+    fault_left[lane]     = 3;
+    loss_expected        = 1'b1;
+    while (fault_left[lane] != 1)
+      @(negedge core_clk);
+    wait_cycles(100);
+    if (!aligned_seen)
+      fail("two dropped markers: alignment lost");
+    while (fault_left[lane] != 0)
+      @(negedge core_clk);
+    wait_cycles(100);
+    if (aligned_seen)
+      fail("three dropped markers: alignment kept");
+    if (sts_flags[0] !== 1'b1)
+      fail("three dropped markers: sts_flags bit 0 not set");
+    loss_expected = 1'b0;
+    wait_release(24000, "relock");
+    wait_window("relock");
+
+    // Off-frequency lane
+    lane_off_frequency(random_range(0, 3), 40, 1'b0, "overflow");
+    lane_off_frequency(random_range(0, 3), -40, 1'b1, "underflow");
+  endtask
+
+  // A lane 40 ps fast overflows its buffer, and one 40 ps slow underflows it.
+  // Either ends the alignment. The lane is then reset onto the nominal
+  // frequency with a lag inside the skew budget. With miss_confirm the first
+  // slot after the marker that the lane finds in HUNT is dropped, so CONFIRM
+  // fails once.
+  task automatic lane_off_frequency(int lane, longint drift_ps, bit miss_confirm, string label);
+    int waited = 0;
+    loss_expected       = 1'b1;
+    lane_drift_ps[lane] = drift_ps;
+    while (aligned_seen && waited < 5000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    lane_drift_ps[lane] = 0;
+    if (aligned_seen)
+      fail($sformatf("%s: lane %0d %0d ps off kept the alignment for %0d cycles",
+                     label, lane, drift_ps, waited));
+    else
+      $display("%s: lane %0d %0d ps off lost the alignment after %0d cycles",
+               label, lane, drift_ps, waited);
+    wait_cycles(4);
+    $display("%s: sts_flags %02h", label, sts_flags);
+    if (sts_flags[0] !== 1'b1)
+      fail({label, ": sts_flags bit 0 not set"});
+    if (miss_confirm) begin
+      while (lane_word_now[lane][10:0] > 11'd1800)
+        @(negedge core_clk);
+      fault_kind[lane]     = FAULT_DROP;
+      fault_sequence[lane] = lane_word_now[lane][26:11] + 16'd2;
+      fault_left[lane]     = 1;
+    end
+    fork
+      lanes_reset(4'b0001 << lane, RESET_CYCLES);
+      begin
+        wait_cycles(5);
+        new_lags_for(4'b0001 << lane);
+      end
+    join
+    loss_expected = 1'b0;
+    expect_release(label);
+    if (fault_left[lane] != 0)
+      fail({label, ": confirm slot not dropped"});
+  endtask
+
+  task automatic run_random_start();
+    int         kind;
+    logic [3:0] mask;
+    power_up(1'b0);
+    wait_release(16000, "random_start power-up");
+
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_cycles(random_range(1, window_length + 2000));
+      kind = random_range(0, 2);
+      mask = 4'(random_range(1, 15));
+      $display("random reset %0d: kind %0d lanes %b", trial, kind, kind == 0 ? 4'h0 : mask);
+      if (kind == 0) begin
+        core_reset(random_range(RESET_CYCLES, 40));
+      end else begin
+        fork
+          if (kind == 2)
+            core_reset(random_range(RESET_CYCLES, 40));
+          lanes_reset(mask, random_range(RESET_CYCLES, 40));
+          begin
+            wait_cycles(5);
+            new_lags_for(mask);
+          end
+        join
+      end
+      if (trial < 3)
+        wait_release(16000, $sformatf("random reset %0d", trial));
+      else
+        expect_release($sformatf("random reset %0d", trial));
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    real period_ns;
+    int  seed;
+
+    // Pins at rest
+    core_rst_n      = 1'b0;
+    lane_rst_n      = 4'h0;
+    test_mode       = 1'b0;
+    scan_en         = 1'b0;
+    scan_in         = '0;
+    case_mac_valid  = 1'b0;
+    case_mac_data   = '0;
+    case_mac_last   = 1'b0;
+    probe_mac_valid = 1'b0;
+    probe_mac_data  = '0;
+    probe_mac_last  = 1'b0;
+
+    // Lane records
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_drift_ps[lane]  = 0;
+      fault_kind[lane]     = FAULT_NONE;
+      fault_left[lane]     = 0;
+      fault_sequence[lane] = '0;
+      lane_word_now[lane]  = '0;
+      for (int slot = 0; slot < 256; slot++) begin
+        marker_edge_ps[lane][slot] = 0;
+        marker_number[lane][slot]  = ~16'(slot);
+      end
+    end
+
+    // Plusargs
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("case_root=%s", case_root))
+      case_root = "tests/cases";
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case (test_name)
+        "lane_reset", "reset_phase", "random_start": case_name = "resets";
+        "lane_faults":                               case_name = "bursts";
+        default:                                     case_name = test_name;
+      endcase
+    end
+
+    // Periods and seed
+    core_ps      = longint'(period_ns * 1000.0);
+    core_half_ps = core_ps / 2;
+    lane_ps      = (core_ps * 1286 / 1000) & ~longint'(1);
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    foreach (test_name[i])
+      random_state = random_state * 31 + 32'(test_name[i]);
+    if (random_state == 0)
+      random_state = 1;
+    $display("test %s, case %s, seed %0d, core %0d ps, lane %0d ps",
+             test_name, case_name, seed, core_ps, lane_ps);
+
+    // Run
+    load_case(case_name);
+    case (test_name)
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "lane_reset":   run_lane_reset();
+      "reset_phase":  run_reset_phase();
+      "lane_faults":  run_lane_faults();
+      "random_start": run_random_start();
+      default:        run_single(test_name);
+    endcase
+
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("releases %0d, windows %0d, interrupted %0d, simulated %0d core cycles",
+             release_count, window_count, interrupt_count, core_edges);
+    $display("FIGURE simulated_cycles %0d", core_edges);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d mismatches)", error_count);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  always @(posedge core_clk) begin
+    if (core_edges > longint'(watchdog_cycles)) begin
+      fail($sformatf("watchdog: %0d core cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+endmodule
