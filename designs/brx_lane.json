@@ -51,7 +51,7 @@
     "data": ["tests/cases"],
     "seconds": 10,
     "timescale": "1ns/1ps",
-    "instance": "dut.g_lane[0].u_lane",
+    "instance": "dut.u_lane0",
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/specification.rst",

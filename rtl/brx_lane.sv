@@ -19,8 +19,7 @@ module brx_lane
   output logic [2:0]          scan_out,
   input  logic                seek,
   input  logic [15:0]         target,
-  // The name is escaped because release is a keyword.
-  input  logic                \release ,
+  input  logic                hold_release,
   input  logic                rd_strobe,
   output logic                lane_ok,
   output logic                mk_valid,
@@ -184,7 +183,7 @@ module brx_lane
     .reset         (core_reset),
     .seek          (seek),
     .target        (target),
-    .release_hold  (\release ),
+    .release_hold  (hold_release),
     .rd_strobe     (rd_strobe),
     .locked        (locked_seen),
     .active        (core_active),

@@ -5,7 +5,7 @@
 package brx_pkg;
 
   // Equalizer size
-  localparam int TAPS        = 5;
+  localparam int TAPS        = 6;
   localparam int WINDOW      = 8 + TAPS - 1;
   localparam int GRAD_BITS   = 9;
   localparam int TAP_BITS    = 16;

@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/gloxinia_brx.limits.toml"
-design  = "designs/gloxinia_brx.json"
+design  = "design.json"
 
 [vars]
 lane_views = "build/brx_lane"

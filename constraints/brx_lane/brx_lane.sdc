@@ -13,7 +13,7 @@ if {[info exists ::env(BRX_VIEWS)]} {
   set brx_views $::env(BRX_VIEWS)
 }
 
-set core_inputs  [get_ports {core_rst_n seek target[*] release rd_strobe iss_valid iss_erase iss_window[*] iss_taps[*] cfg_amp[*] cfg_rel_shift[*]}]
+set core_inputs  [get_ports {core_rst_n seek target[*] hold_release rd_strobe iss_valid iss_erase iss_window[*] iss_taps[*] cfg_amp[*] cfg_rel_shift[*]}]
 set core_outputs [get_ports {lane_ok mk_valid mk_seq[*] hold rd_data[*] rd_marker ffe_valid ffe_sym[*] ffe_grad[*]}]
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]

@@ -62,7 +62,7 @@ foreach pin $lane_order {
 # read side faces the elastic buffer and the FFE groups face its pipeline.
 set core_groups {
   {test_mode scan_en scan_in scan_out}
-  {seek target release rd_strobe lane_ok mk_valid mk_seq hold}
+  {seek target hold_release rd_strobe lane_ok mk_valid mk_seq hold}
   {rd_data rd_marker}
   {core_clk core_rst_n}
   {cfg_amp cfg_rel_shift}

@@ -38,7 +38,7 @@ def lane_ports(taps):
         ("cfg_rel_shift", "input", 4, "core_in"),
         ("seek", "input", 1, "core_in"),
         ("target", "input", 16, "core_in"),
-        ("release", "input", 1, "core_in"),
+        ("hold_release", "input", 1, "core_in"),
         ("rd_strobe", "input", 1, "core_in"),
         ("lane_ok", "output", 1, "core_out"),
         ("mk_valid", "output", 1, "core_out"),
