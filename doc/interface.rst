@@ -9,8 +9,12 @@ Gloxinia-BRX interface
 1. Top-level ports
 ==================
 
-The ports of ``gloxinia_brx`` are listed below. Directions are seen from the
-block. Every output is driven by a register.
+Gloxinia-BRX takes four ADC link lanes on their recovered clocks, a MAC
+stream of burst descriptors and configuration packets, and sends soft
+symbols to the LDPC decoder on ``core_clk``. Its ports are listed below.
+Directions are seen from the block. Every output except ``scan_out`` is
+driven by a register, and ``scan_out`` is driven by the last flip-flop of
+each chain once the chains are stitched.
 
 ======================  =====  =====  =========  ============================================
 Port                    Dir    Width  Clock      Description
@@ -79,3 +83,100 @@ Port                    Dir    Width          Clock      Description
 ``ffe_sym``             out    32             core_clk   soft symbols, symbol i in bits [4i+3:4i]
 ``ffe_grad``            out    9 TAPS         core_clk   partial sums, g(j) in bits [9j+8:9j]
 ======================  =====  =============  =========  ============================================
+
+3. MAC stream
+=============
+
+A beat is transferred on a rising edge of ``core_clk`` at which
+``mac_valid`` and ``mac_ready`` are both high. ``mac_ready`` does not depend
+on ``mac_valid`` in the same cycle. The packet formats and their checks are
+those of the specification (section 9.1), and the MAC must keep to the
+rules below.
+
+- Descriptors are sent in order of their first word S, and every burst
+  starts after the previous one's last word E.
+- A descriptor must be accepted at least one cycle before its burst's first
+  word S is written, which is about R + 14 core cycles after that word
+  enters the block. A later descriptor is dropped with ``sts_flags`` bit 5.
+- Each ONU's tap store entry must be written before its first burst.
+- No delimiter position may overlap a marker slot (words V to V+W must not
+  hold an offset of 0).
+- Registers are written while no burst is being trained or sent.
+
+4. Registers
+============
+
+The registers written by type 0x02 packets are listed below. None can be
+read back. Their values reach the datapath as described in the
+specification (section 9.2).
+
+=======  ==================  =====  ============  ========================================
+Address  Name                Bits   Reset         Description
+=======  ==================  =====  ============  ========================================
+0x00     ``MU_SHIFT``        3:0    4             arithmetic right shift of the tap step
+0x01     ``TARGET_AMP``      14:0   1024          slicer target amplitude A
+0x02     ``REL_SHIFT``       3:0    7             right shift from abs(y) to reliability
+0x03     ``DELIMITER``       31:0   0x1E3A6CB5    delimiter, bit k is symbol k, 1 positive
+0x04     ``CORR_THRESHOLD``  7:0    160           minimum correlation for a delimiter
+0x05     ``STATUS_CLEAR``    7:0    -             each 1 clears that ``sts_flags`` bit
+=======  ==================  =====  ============  ========================================
+
+The status outputs are listed below.
+
+=================  =====  ==================================================
+Output             Bits   Meaning
+=================  =====  ==================================================
+``sts_aligned``    1      deskew in RUN, rises on the release edge
+``sts_align_seq``  16     marker number of the last release
+``sts_lane_ok``    4      ``lane_ok`` of each partition, one edge late
+``sts_flags``      8      sticky flags (specification section 9.3)
+=================  =====  ==================================================
+
+5. Requests that meet
+=====================
+
+The outcome of each pair of requests that can meet on one address or
+resource is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Tap store write-back, burst read and configuration write in one cycle
+     - One is served per cycle in the order write-back, burst read,
+       configuration write. A losing request waits and is served in a later
+       cycle. A burst read of an ONU whose write-back is served in the same
+       or an earlier cycle returns the written-back taps. A configuration
+       write that waits holds ``mac_ready`` low.
+   * - Configuration write of an ONU's entry and that ONU's burst read
+     - The read is served first when both wait in one cycle, so the burst
+       starts from the old entry. A configuration write accepted earlier
+       is in the entry before a later read.
+   * - Write-back and a later configuration write of the same entry
+     - The configuration write is served after the write-back and is the
+       value that stays.
+   * - Replay write and read of one address on one edge
+     - Never made. The scheduler reads word x only while the write time w
+       satisfies w - 255 <= x <= w - 1. The memory model returns the old
+       data if it were made.
+   * - Descriptor arrival against its burst's first word
+     - A descriptor in the FIFO is taken in the first IDLE cycle after its
+       first word is written. One that arrives later is still taken while
+       its first word is within 255 words of the write time and its
+       deadline has not passed, and is otherwise dropped with bit 5.
+   * - Output job and training job in one cycle
+     - The output job issues. Training issues in every other cycle.
+   * - Flag set and ``STATUS_CLEAR`` on one edge
+     - The flag stays set.
+   * - MAC beat around the assertion of ``core_rst_n``
+     - The top's internal reset is asserted on the fourth ``core_clk`` edge
+       after the pin falls, and ``mac_ready`` is low from that edge on. A
+       beat accepted on or before that edge is discarded by the reset.
+   * - MAC beat in the first cycles after reset ends
+     - The internal reset ends and ``mac_ready`` rises on the fourth edge
+       after the pin rises, so the first beat is accepted on the fifth. A
+       beat presented earlier waits with ``mac_valid`` high.
+   * - Lane word during a lane reset
+     - Not written. The lane relocks after the reset and its flush.
