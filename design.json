@@ -64,7 +64,8 @@
       "+test=lane_reset",
       "+test=reset_phase",
       "+test=lane_faults",
-      "+test=random_start"
+      "+test=random_start",
+      "+test=threshold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,32 +16,32 @@ Directions are seen from the block. Every output except ``scan_out`` is
 driven by a register, and ``scan_out`` is driven by the last flip-flop of
 each chain once the chains are stitched.
 
-======================  =====  =====  =========  ============================================
-Port                    Dir    Width  Clock      Description
-======================  =====  =====  =========  ============================================
-``core_clk``            in     1      -          core clock, 1.0 GHz
-``core_rst_n``          in     1      async      core reset, active low, 16 cycles minimum
-``scan_clk``            in     1      -          scan shift clock, 100 MHz
-``test_mode``           in     1      static     1 selects ``scan_clk`` for every flip-flop
-``scan_en``             in     1      scan_clk   scan shift enable
-``scan_in``             in     16     scan_clk   chain inputs (section 2.3 of the specification)
-``scan_out``            out    16     scan_clk   chain outputs
-``lane_rclkK``          in     1      -          lane K recovered clock, 777.6 MHz (K = 0 to 3)
-``lane_rst_nK``         in     1      async      lane K reset, active low, 16 cycles minimum
-``lane_dataK``          in     48     lane_rclkK lane K word, valid 450 ps after the rising edge
-``mac_data``            in     64     core_clk   MAC stream beat
-``mac_valid``           in     1      core_clk   beat valid
-``mac_last``            in     1      core_clk   last beat of a packet
-``mac_ready``           out    1      core_clk   beat accepted when high with ``mac_valid``
-``sym_data``            out    128    core_clk   32 soft symbols, symbol 0 in bits [3:0]
-``sym_valid``           out    1      core_clk   payload word present
-``sym_start``           out    1      core_clk   first payload word of a burst
-``sym_onu``             out    8      core_clk   ONU ID of the burst
-``sts_aligned``         out    1      core_clk   lanes aligned and words flowing
-``sts_align_seq``       out    16     core_clk   marker number of the last release
-``sts_lane_ok``         out    4      core_clk   ``lane_ok`` of each partition
-``sts_flags``           out    8      core_clk   sticky status flags
-======================  =====  =====  =========  ============================================
+======================  =====  =====  ===========  ============================================
+Port                    Dir    Width  Clock        Description
+======================  =====  =====  ===========  ============================================
+``core_clk``            in     1      -            core clock, 1.0 GHz
+``core_rst_n``          in     1      async        core reset, active low, 16 cycles minimum
+``scan_clk``            in     1      -            scan shift clock, 100 MHz
+``test_mode``           in     1      static       1 selects ``scan_clk`` for every flip-flop
+``scan_en``             in     1      scan_clk     scan shift enable
+``scan_in``             in     16     scan_clk     chain inputs (section 2.3 of the specification)
+``scan_out``            out    16     scan_clk     chain outputs
+``lane_rclkK``          in     1      -            lane K recovered clock, 777.6 MHz (K = 0 to 3)
+``lane_rst_nK``         in     1      async        lane K reset, active low, 16 cycles minimum
+``lane_dataK``          in     48     lane_rclkK   lane K word, valid 450 ps after the rising edge
+``mac_data``            in     64     core_clk     MAC stream beat
+``mac_valid``           in     1      core_clk     beat valid
+``mac_last``            in     1      core_clk     last beat of a packet
+``mac_ready``           out    1      core_clk     beat accepted when high with ``mac_valid``
+``sym_data``            out    128    core_clk     32 soft symbols, symbol 0 in bits [3:0]
+``sym_valid``           out    1      core_clk     payload word present
+``sym_start``           out    1      core_clk     first payload word of a burst
+``sym_onu``             out    8      core_clk     ONU ID of the burst
+``sts_aligned``         out    1      core_clk     lanes aligned and words flowing
+``sts_align_seq``       out    16     core_clk     marker number of the last release
+``sts_lane_ok``         out    4      core_clk     ``lane_ok`` of each partition
+``sts_flags``           out    8      core_clk     sticky status flags
+======================  =====  =====  ===========  ============================================
 
 2. Partition ports
 ==================

@@ -94,28 +94,42 @@ The effect of each reset alone is given below.
 =================  ===========================================================
 Reset              Effect
 =================  ===========================================================
-``lane_rst_nK``    Lane K's lock drops to hunt, its write pointer is zeroed
-                   and it requests a flush (section 3.5). Partition K's core
-                   side zeroes its read pointer and reports ``lane_ok`` low,
-                   so deskew restarts for all four lanes. A burst being sent
-                   ends with ``sym_valid`` low, trained contexts are dropped
-                   and ``sts_flags`` bit 0 is set. Queued descriptors are
-                   kept. The tap store is kept.
+``lane_rst_nK``    Lane K's lock drops to hunt, its writes stop and it
+                   requests a flush (section 3.5), which zeroes both
+                   pointers of partition K's elastic buffer. Partition K's
+                   core side reports ``lane_ok`` low, so deskew restarts for
+                   all four lanes. A burst being sent ends with
+                   ``sym_valid`` low, trained contexts are dropped and
+                   ``sts_flags`` bit 0 is set. Queued descriptors are kept.
+                   The tap store is kept.
 ``core_rst_n``     Every core-domain register of the top and of the four
-                   partitions takes its reset value. Configuration registers
-                   return to their defaults, the descriptor FIFO and all
-                   status flags are cleared and ``mac_ready`` is low. Each
-                   partition's core side requests a flush of its elastic
-                   buffer. Lane lock is kept. The tap store contents are
-                   kept, and the replay buffer contents are not used again.
+                   partitions that has a reset takes its reset value.
+                   Configuration registers return to their defaults, the
+                   descriptor FIFO and all status flags are cleared and
+                   ``mac_ready`` is low. Each partition's core side stops
+                   reading and requests a flush of its elastic buffer. Lane
+                   lock is kept. The tap store contents are kept, and the
+                   replay buffer contents are not used again.
 =================  ===========================================================
 
-Each reset must be held low for at least 16 cycles of its own clock. That
-length covers the two-flop synchronizer (3 cycles), the flush request and
-acknowledgement round trip (at most 3 cycles of each clock through two
-synchronizers, about 9 ns), and at the top the two distribution registers.
-A shorter pulse may be missed by the synchronizer. The lane clocks and
-``core_clk`` must run while a reset is asserted.
+The flush acknowledgers and the partition's clock domain crossing
+synchronizers have no reset, and the elastic buffer pointers are zeroed by
+the flush handshake and not by reset. After any reset the side in reset
+requests a flush and the other side acknowledges it, so both pointers are
+zero before either side runs again. At power-up both resets must be
+asserted together, and a flip-flop without a reset then holds a defined
+value within a few cycles, well inside the minimum reset length.
+
+Each reset must be held low for at least 16 cycles of its own clock. The
+minimum is a requirement of the flush handshake and not only a margin for
+the synchronizer. A reset that ends and asserts again while the other side
+still answers the first request can pulse the request low for one cycle,
+and that pulse can reach the waiting requester on the other side as an
+acknowledgement that falls early. The protocol model of section 10 passes
+with resets of at least 8 cycles, and 16 cycles also cover the two
+distribution registers at the top. A shorter pulse may also be missed by
+the synchronizer. The lane clocks and ``core_clk`` must run
+while a reset is asserted.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``mac_ready`` is low from the first cycle in which the top's internal reset
@@ -177,14 +191,14 @@ from about 100 to 350 ps.
 The lane stages are listed below. E0 is the rising edge after which the PHY
 presents a word.
 
-=====  ====================  ===============================================
-Stage  Edge                  Content
-=====  ====================  ===============================================
-L0     falling edge after E0 raw word captured at the pins
-L1     E1                    raw word retimed
-L2     E2                    lock state, marker flag, descrambled word
-L3     E3                    word written into the elastic buffer
-=====  ====================  ===============================================
+======  ======================  ===============================================
+Stage   Edge                    Content
+======  ======================  ===============================================
+L0      falling edge after E0   raw word captured at the pins
+L1      E1                      raw word retimed
+L2      E2                      lock state, marker flag, descrambled word
+L3      E3                      word written into the elastic buffer
+======  ======================  ===============================================
 
 A word is therefore written into the elastic buffer on the third rising edge
 after the edge that presents it.
@@ -234,24 +248,48 @@ at least two lane cycles before the reader can see the new write pointer.
 
 A reset of either side flushes both, and a core side that sees overflow
 also starts a flush. Each side has a requester and an acknowledger, and each
-request and acknowledgement crosses through a two-flop synchronizer.
+request and acknowledgement crosses through a two-flop synchronizer. The
+acknowledgers and these synchronizers have no reset. A reset that cleared
+them could drop an acknowledgement for one cycle, and a requester waiting
+in WAIT on the other side would then take that low and run early.
 
-The requester is in REQ during its own reset and after an overflow (core
-side only). In REQ it drives its request high. When it sees the other
-side's acknowledgement high it drops the request and moves to WAIT, and when
-it then sees the acknowledgement low it moves to RUN.
+The requester states are listed below. "Seen" refers to the synchronized
+value of the other side's signal.
 
-The acknowledger registers the other side's synchronized request as its own
-acknowledgement. While that request or acknowledgement is high, and while
-its requester is in REQ, a side holds its own pointer and its copy of the
-other side's pointer at zero. The lane side also clears the overflow flag.
+=========  ==================================================================
+State      Behaviour
+=========  ==================================================================
+REQ        Entered on every edge of the side's own reset, and on the core
+           side from RUN when the overflow flag is seen. The request is
+           high. Moves to WAIT when the acknowledgement is seen high and
+           the side is out of reset.
+WAIT       The request is low. Moves to RUN when the acknowledgement is seen
+           low.
+RUN        The request is low. An acknowledgement seen high in RUN is a
+           protocol error.
+=========  ==================================================================
 
-The lane side writes only when its requester is in RUN and it is neither
-seeing a request nor acknowledging one. The core side reads under the same
-rule. The lane side therefore writes nothing until the acknowledgement of
-its own request has returned and fallen again, and the core side does not
-resume until its copy of the write pointer follows a pointer that has been
-zero for at least two cycles.
+The acknowledger registers the request seen from the other side as its own
+acknowledgement.
+
+A side zeroes its own pointer and both stages of its synchronizer for the
+other side's pointer in every cycle in which it sees the other side's
+request, its own acknowledgement is high, or its requester is in REQ and
+sees the acknowledgement. The lane side also clears the overflow flag in
+these cycles and in its own reset.
+
+A requester in REQ stops writing (lane side) or reading (core side) in the
+first cycle of REQ but keeps its pointer unchanged until it sees the
+acknowledgement. A pointer zeroed earlier could reach the other side through
+its synchronizer ahead of the request, and the core side would then read
+stale entries.
+
+The lane side writes only when it is out of reset, its requester is in RUN
+and it neither sees a request nor acknowledges one. The core side reads under
+the same rule. The lane side therefore writes nothing until the
+acknowledgement of its own request has returned and fallen again, and the
+core side does not resume until its copy of the write pointer follows a
+pointer that has been zero for at least two cycles.
 
 3.6 Read side
 -------------
@@ -269,13 +307,22 @@ SEEK       Entered when ``seek`` is high. Reads and reports like DISCARD,
 HOLD       Reads nothing and drives ``hold`` high. On ``release`` the state
            moves to RUN.
 RUN        Reads one word on each ``rd_strobe`` and drives it on
-           ``rd_data`` and ``rd_marker``. A strobe that finds the buffer
-           empty sets the underflow flag.
+           ``rd_data`` and ``rd_marker``. A strobe that cannot read sets
+           the underflow flag.
 =========  ==================================================================
 
 When ``seek`` is low, SEEK, HOLD and RUN return to DISCARD and the underflow
 flag clears. ``release`` arrives with the first ``rd_strobe`` in the same
 cycle, and that strobe reads the held marker.
+
+A strobe cannot read when the buffer is empty or when the core side may not
+read under section 3.5. This includes the strobe that comes with
+``release``. A flush that starts on the edge on which deskew decides the
+release is seen by deskew only one edge later through ``lane_ok``, so the
+release reaches a buffer that is being zeroed. That release sets the
+underflow flag and moves the state to RUN without a read. The flag keeps
+``lane_ok`` low until ``seek`` falls, and deskew fails the alignment in RUN
+with ``sts_flags`` bit 0.
 
 ``lane_ok`` is high when the synchronized lock is high, the core side may
 read under section 3.5 and the underflow flag is clear.
@@ -480,7 +527,7 @@ cycle, before an issue, and the state moves to DRAIN on that cycle's edge
 without an issue.
 
 - Deadline: w - (V + R - 16) modulo 2^27 is below 2^26, where V = S + P.
-- Overwrite: w - x modulo 2^27 is above 255.
+- Overwrite: w - x modulo 2^27 is above 255 and below 2^26.
 - Next burst: the pass is 2 or later and the descriptor FIFO's head has its
   first word written (its a is between 1 and 2^26 - 1).
 
@@ -533,7 +580,9 @@ from the word read and from the job's tail, which is the last TAPS-1 samples
 of lane 3 in the job's previous word. The tail is zero for the first word
 of each training pass and for the first word V of each output range. The
 coefficients are T(j)[15:8] as they stand before the issue edge for the
-training job, and the head context's taps for the output job. The erasure
+training job. For the output job they are the taps of the context whose
+range holds the word, taken at the read decision, so word E still uses its
+own burst's taps after the head is removed on its read edge. The erasure
 flag is 1 when the word's offset is 0. The taps bus is shared by all four
 partitions.
 
@@ -552,7 +601,7 @@ words V to V+W-1. The output range is [V, E] with E = V + W + L.
 
 The descriptor FIFO holds four descriptors in arrival order. When training
 ends the engine writes a context into the context FIFO, which holds the
-eight applied taps T(j)[15:8], the ONU ID, V, W and L. The output job takes
+TAPS applied taps T(j)[15:8], the ONU ID, V, W and L. The output job takes
 the head's taps for the whole output range. Eight entries cover every
 case that the parser accepts, since accepted bursts do not overlap and
 each lasts at least 34 words, so at most eight bursts have started and not
@@ -607,8 +656,18 @@ Preamble P         Passes
 129 to 240         2
 =================  ======
 
-With back-to-back bursts a burst still gets its full first pass, because the
-next burst cannot end it.
+The table is the parser's rule. The reference model, run for isolated
+bursts at five strobe phases, never gives fewer passes than the table and
+gives one more at the lowest preamble lengths of each row from 37 up.
+
+The next burst cannot end a first pass, but the engine spends 17 cycles on
+each burst besides its first pass, so a long run of short bursts can leave
+it behind until a deadline cuts a first pass (section 10.3). Every burst
+gets its full first pass when each burst starts at least 60 words after the
+start of the burst before it. A start at least (P + 17) x 486/625 words
+after the previous start, with P the previous burst's preamble, was
+sufficient in every case that the cycle model of section 10.3 ran. The
+parser checks neither rule.
 
 7. Correlator and output
 ========================
@@ -676,23 +735,28 @@ type is unknown, its ``mac_last`` is not on its last beat, a reserved bit is
 set, a field is out of range or a register address is unknown. A malformed
 packet is dropped up to its ``mac_last`` and sets ``sts_flags`` bit 1.
 
-A well-formed descriptor is then checked against the previous accepted one.
+A well-formed descriptor is then checked against the previous accepted one,
+which is the last descriptor that passed the overlap check below, whatever
+became of it later. After a core reset there is none, and the checks
+against it are skipped.
 When its first word S is not after the previous E (S - E modulo 2^27 is 0
 or at least 2^26) it is dropped with bit 2. When its words V to V+W hold a
 marker slot (the offset of V is 0, or the offset plus W reaches 2,048) bit 3
 is set and the descriptor is kept: the MAC must place delimiters clear of
 marker slots. When its passes do not fit (section 6.3) bit 4 is set and the
-descriptor is kept.
+descriptor is kept. The gap of that rule is S - E modulo 2^27 against the
+previous accepted descriptor.
 
 ``mac_ready`` is a register. It is low in every cycle of reset, in every
 cycle in which a checked descriptor waits for room in the descriptor FIFO,
-and in every cycle in which a tap store write waits for the port. A
+and in every cycle in which a tap store write waits for the port,
+including the cycle in which it is granted. A
 descriptor whose last beat is accepted in a cycle is pushed on the next
 edge when the FIFO holds fewer than four entries in that cycle, and
 otherwise waits. A tap store write's request stands from the edge that
-accepts its last beat until it is granted. The flags of a packet are set on
-the edge that accepts its last beat, or its first beat for a malformed
-packet that is known to be bad there.
+accepts its last beat until it is granted. A flag that a packet sets is visible on ``sts_flags`` from the second edge
+after its ``mac_last`` beat at the latest. Every flag is compared only at
+the end of a packet.
 
 9.2 Registers
 -------------
@@ -733,3 +797,288 @@ Bit  Set when
 6    delimiter not found in the search window
 7    marker check failed at the replay write
 ===  ==================================================================
+
+10. Protocol models
+===================
+
+10.1 Models
+-----------
+
+The elastic buffer flush handshake, the deskew and the replay scheduler are
+checked with Murphi models in Rumur 2025.02.02 at reduced sizes.
+``make -C formal`` runs the three configurations of section 10.2 with four
+threads and a limit of 300 s each, and ``make -C formal mutate`` runs the
+two known-bad variants. Both targets stop with a message when ``rumur`` is
+not installed.
+
+The deskew model contains, for each lane, the lane side and the core side
+with their requesters and acknowledgers as in section 3.5, two-flop
+synchronizers for the request, the acknowledgement, both pointers, the
+overflow flag and the lock, the marker lock of section 3.3 and the read side
+of section 3.6. A synchronizer may resolve one edge late, but never on two
+edges in a row. Between two edges of a lane clock there are one or two core
+edges. Resets assert at any edge and are held for at least 8 cycles of
+their own clock. Each buffer entry carries the word time of the word
+written into it and is forgotten when the reader takes it or when the core
+side zeroes its pointers, so a read of a forgotten entry or a write over an
+entry not yet read is an error. An acknowledgement seen in RUN is an error.
+Two liveness properties require that every flush completes and that deskew
+can always release.
+
+The replay model runs one core cycle per step with the strobe pattern, the
+write time, the macro and its registered ports, the output job, the training
+engine of section 5.4, the descriptor FIFO and the context FIFO.
+Descriptors follow the rules of section 9.1. A descriptor counts as fitting
+when its passes fit under section 6.3 and every burst since the engine was
+last idle kept pace, which at model scale means that the cycles from its
+start to the next start cover its first pass, its output words and an
+engine overhead of 5 cycles. A fitting burst whose first pass is cut, or
+that is dropped before training, is an error. Liveness requires that the
+engine returns to IDLE and that the context FIFO drains.
+
+The sizes of the two deskew configurations are listed below.
+
+=======================  ==========  ==========  ==========
+Parameter                Full size   flush       align
+=======================  ==========  ==========  ==========
+lanes                    4           1           2
+elastic buffer depth     16          4           3
+marker period            2048        2           2
+sequence numbers         2^16        2           2
+hold window D            10          none        2 cycles
+lane skew                6 words     none        1 word
+reset length             16          8 cycles    no resets
+late synchronizers       yes         yes         no
+lock faults              yes         no          no
+words after a release    all         none        1
+=======================  ==========  ==========  ==========
+
+The sizes of the replay model are listed below.
+
+=======================  ==========  ==========
+Parameter                Full size   Model
+=======================  ==========  ==========
+replay depth             256         16
+R                        224         10
+deadline margin          16          2
+DRAIN                    11 cycles   1 cycle
+LOAD after grant         3 edges     1 edge
+engine overhead          17 cycles   5 cycles
+P                        32 to 240   6 or 7
+N                        1 to 8      1 to 3
+W + L                    2 or more   2 or 3
+descriptor FIFO          4           2
+context FIFO             8           3
+strobe                   486/625     4/5
+=======================  ==========  ==========
+
+10.2 Results
+------------
+
+The runs are listed below. Times are for four threads and include the
+liveness checks.
+
+=========  =========================================  ==========  ======  ==========
+Run        Content                                    States      Time    Result
+=========  =========================================  ==========  ======  ==========
+flush      one lane, all resets, late synchronizers   6,691,360   175 s   no error
+align      two lanes seeking, overflow flushes        1,586,752   79 s    no error
+replay     full scheduler, paced bursts               4,017,480   167 s   no error
+=========  =========================================  ==========  ======  ==========
+
+Both mutations are caught. With the lane side allowed to write in WAIT, the
+flush run reports a read of a stale entry. With the training deadline
+removed and the overwrite bound moved out by one word, the replay run
+reports a read of a word in its write cycle.
+
+10.3 Counterexamples and decisions
+----------------------------------
+
+**1. Reset clears an acknowledgement in flight.** With the acknowledger and
+the synchronizers reset by their own side, a core reset during a lane
+handshake dropped the core acknowledgement for one cycle. The lane
+requester, already in WAIT, took that low as the end of its handshake,
+entered RUN and then saw the acknowledgement rise again. The acknowledgers
+and the handshake synchronizers have no reset (section 3.5), and neither
+have the lock and overflow synchronizers.
+
+**2. Reset shorter than the round trip.** A lane reset of one cycle,
+asserted again while the lane was in WAIT, sent a short low on the lane
+request. The core acknowledgement fell for one cycle, the lane went to RUN
+on it, and the acknowledgement then rose again. With a minimum of 4 cycles
+the flush run still reports an acknowledgement seen in RUN on the core
+side, and it passes at 8 cycles. The 16-cycle minimum of section 2.2 is
+kept as a protocol requirement.
+
+**3. Zero pointer overtakes the request.** The lane side zeroed its write
+pointer on the first reset edge. The request synchronizer resolved one edge
+late while the pointer synchronizer did not, so the core side saw write
+pointer 0 against read pointer 1, a fill of 15 in a buffer of 8, and would
+have read stale entries. A requester in REQ now stops at once and zeroes its
+pointer only when it sees the acknowledgement (section 3.5). The pointers
+are zeroed by the handshake and not by reset.
+
+**4. Flush on the release edge.** A lane reset in HOLD started the core
+side's zeroing on the same edge on which deskew decided the release, since
+deskew sees ``lane_ok`` one edge late. The release then reached a lane whose
+buffer was being zeroed. That release is an underflow (section 3.6), which
+keeps ``lane_ok`` low and fails the alignment with ``sts_flags`` bit 0.
+
+**5. First pass cut by the deadline.** At R = 10 a descriptor (S = 18,
+P = 6, N = 1) followed a burst whose repeat pass was ended by this burst's
+first word. DRAIN, IDLE and LOAD took the engine to TRAIN one word after V,
+the output job of the earlier burst took three cycles, and the deadline cut
+pass 1 one word short. At R = 14 the same happened after a run of short
+bursts. The question was decided at full size by a count of cycles and a
+cycle model that applies the rules of section 5.4 without reduced sizes
+(``make -C formal chain``).
+
+Besides its first pass the engine spends 17 cycles on a burst: the cycle
+that ends a later pass when the next burst has started, 11 in DRAIN, 1 in
+IDLE, 3 in LOAD and 1 lost to a write-back. When a burst's training starts
+within those 17 cycles of S, its first pass always completes at full size,
+because the output job leaves at least 139 of every 625 cycles free during
+the R words after S and all cycles free after them, which gives at least
+47 + 1.29 (P - 16) free cycles before the deadline. A first pass can
+therefore only be lost when the engine carries a backlog from earlier
+bursts. A burst and the gap after it last (P + W + L + g) x 625/486 cycles,
+with g = S' - E for the next start S'. The engine work of the burst and its
+output words is at most P + 17 + W + L + 1 cycles, so no backlog can build
+when every start follows the previous start by at least 60 words. When the
+output words do not fall into the training, the engine keeps pace as long
+as each start follows the previous one by at least (P + 17) x 486/625
+words, which holds for every burst with P of 46 or more.
+
+The cycle model results for runs of equal bursts with N = 1, g = 1 and a
+write-back after each burst are listed below. "After idle" starts the run
+with an idle engine, and "after long" starts it after a burst with L = 2000,
+which keeps the output job busy during the first R words of the run.
+
+=====  =======  =============  =======================  =======================
+P      W + L    Start spacing  First cut, after idle    First cut, after long
+=====  =======  =============  =======================  =======================
+32     2        35 words       burst 57                 burst 15
+32     4        37 words       burst 174                burst 38
+32     5        38 words       none in 400              none in 400
+40     2        43 words       burst 145                burst 35
+48     2        51 words       none in 400              none in 400
+=====  =======  =============  =======================  =======================
+
+From the first cut on, almost every later burst of the run is cut, and its
+first pass ends 1 to 7 words short. With N = 2 the pass that the next burst
+ends costs one more cycle, and 38 words after a long burst then cut burst 90.
+Runs that mix long payloads with short bursts at the (P + 17) x 486/625
+spacing gave no cut. The guarantee is stated in section 6.3 with these
+rules, and the parser does not check them.
+
+10.4 Not modelled
+-----------------
+
+The flush run has no lock faults and no seeking, and the align run has no
+resets, no lock faults and no late synchronizers, and follows one word
+after a release. Lock faults while seeking and resets during deskew are
+therefore not covered by a finished run. A two-lane run with lock faults or
+a buffer of 4 entries passed 50 million states without error within 300 s
+and did not finish.
+
+The deskew model leaves out the partition pin registers and the top input
+registers (one register stage is kept in each direction), the head flags
+that the read side registers one edge ahead, sequence number corruption,
+CONFIRM failures and the replay write check beyond the first word after a
+release. Skew between lanes may change by one word during a run, which is
+more than the hardware does. Pointers cross as whole values, and a late
+synchronizer delays all bits of a pointer together.
+
+The replay model leaves out deskew restarts, the tap store contents,
+configuration traffic beyond one lost grant cycle, marker slots and
+descriptor drops by the parser, and checks the first pass only for paced
+bursts. Its R of 10 against a depth of 16 is shorter than the full-size
+ratio. Word times are taken modulo 64.
+
+11. Units and pipelines
+=======================
+
+The units and their register stages are listed below. Module names are
+those of the RTL.
+
+===========================  ========================  ===============================================
+Unit                         Module                    Stages
+===========================  ========================  ===============================================
+lane capture                 ``brx_lane_capture``      L0 falling edge, L1 rising edge
+marker lock and descrambler  ``brx_marker_lock``       L2
+elastic buffer               ``brx_elastic_buffer``    write on E3, read two core edges after c0
+flush handshake              ``brx_flush_handshake``   two-flop synchronizers each way
+read side                    ``brx_read_side``         pin registers, one read edge, output registers
+FFE                          ``brx_ffe``               F0 pins, F1 products, F2 sums
+slicer                       ``brx_slicer``            F3
+LMS partial sums             ``brx_lms``               F4 pins
+reset synchronizer           ``brx_reset_sync``        two synchronizer and two distribution registers
+deskew                       ``brx_deskew``            hold window of 10 cycles
+word strobe                  ``brx_word_strobe``       one register
+replay buffer                ``brx_replay_buffer``     ports registered, macro read one edge
+scheduler                    ``brx_scheduler``         decision registered on the read edge
+issue register               ``brx_issue``             one register
+tap update                   ``brx_tap_update``        G1 sum, tap register
+tap store                    ``brx_tap_store``         port registered, macro read one edge
+correlator                   ``brx_correlator``        within the four output edges
+output formatter             ``brx_output_formatter``  ``sym_data`` four edges after G0
+packet parser                ``brx_packet_parser``     one beat per cycle
+===========================  ========================  ===============================================
+
+The path of a word through the top is given below, for a strobe registered
+on edge t and a read decided for the edge k.
+
+======================================  ==========
+Event                                   Edge
+======================================  ==========
+strobe register                         t
+partition pin register                  t+1
+elastic buffer read, ``rd_data``        t+2
+top input register (write cycle after)  t+3
+replay write port register              t+4
+macro write                             t+5
+replay read port register               k
+macro read                              k+1
+issue register                          k+2
+partition F0                            k+3
+partition F4                            k+7
+top input register G0                   k+8
+partial sum total G1                    k+9
+training taps                           k+10
+``sym_data`` for a word that completes  G0 + 4
+======================================  ==========
+
+12. Sizes and margins
+=====================
+
+The main sizes follow from the rates and the longest preamble.
+
+The replay buffer holds 256 words, the longest preamble (240 words) plus
+the delimiter's search window and a margin for the read and write ports.
+
+The output lag R is set by one full rewind of the longest preamble after
+an idle gap. Pass 1 follows the arrival and ends when word S+240 is
+written. The rewind reads 240 words at one a cycle, during which
+0.778 x 240 = 187 words arrive, so training ends at about w = S + 427.
+The deadline is w = V + R - 16 = S + 240 + R - 16, so R - 16 must be at
+least 187 plus the engine's own overhead (LOAD and DRAIN, about 14 cycles
+or 11 words). R = 224 leaves 208 - 198 = 10 words of margin. The output job
+reads x = w - R, which is readable for every R up to 255.
+
+The elastic buffer's 16 entries cover the fill at release. The earliest
+lane holds at most 13 entries when its first read comes (section 4), and
+the writer sees the read pointer two or three lane cycles late, so it sees
+at most 15 or 16 in the worst phase and never more than 16.
+
+The context FIFO's eight entries follow from section 6.1. A context lives
+from the end of its burst's training, which is after its first word S, to
+the output of its last word E, which is written R words after E. Accepted
+bursts do not overlap and each lasts at least 34 words (P >= 32, W >= 1,
+L >= 1), so at most floor(224/34) + 2 = 8 contexts are alive at once.
+
+The descriptor FIFO's four entries let the MAC send descriptors up to four
+bursts ahead. A fifth waits with ``mac_ready`` low, which costs the MAC
+nothing because the oldest one leaves the FIFO when its burst starts.
+
+The hold window of 10 cycles and the 16-cycle reset minimum are derived in
+sections 4 and 2.2, and the coefficient loop of 9 cycles in section 5.6.

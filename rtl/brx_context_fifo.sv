@@ -12,7 +12,9 @@ module brx_context_fifo
   input  context_t push_data,
   input  logic     pop,
   output logic     valid,
-  output context_t head
+  output context_t head,
+  output logic     more,
+  output context_t next_head
 );
 
   localparam int DEPTH = 8;
@@ -24,6 +26,9 @@ module brx_context_fifo
 
   assign valid = count != 4'd0;
   assign head  = entries[read_pointer];
+  assign more  = count > 4'd1;
+
+  assign next_head = entries[read_pointer + 3'd1];
 
   always_ff @(posedge clk) begin
     if (reset || clear) begin

@@ -12,7 +12,9 @@ module brx_descriptor_fifo
   input  logic        pop,
   output logic        valid,
   output logic        full,
-  output descriptor_t head
+  output descriptor_t head,
+  output logic        more,
+  output descriptor_t next_head
 );
 
   localparam int DEPTH = 4;
@@ -25,6 +27,9 @@ module brx_descriptor_fifo
   assign valid = count != 3'd0;
   assign full  = count == 3'(DEPTH);
   assign head  = entries[read_pointer];
+  assign more  = count > 3'd1;
+
+  assign next_head = entries[read_pointer + 2'd1];
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -4,6 +4,7 @@
 
 module brx_elastic_buffer (
   input  logic        lane_clk,
+  input  logic        lane_reset,
   input  logic        lane_flush,
   input  logic        scan_en,
   input  logic        write_request,
@@ -62,7 +63,7 @@ module brx_elastic_buffer (
   end
 
   always_ff @(posedge lane_clk) begin
-    if (lane_flush) begin
+    if (lane_reset || lane_flush) begin
       overflow <= 1'b0;
     end else if (write_request && write_allowed && full) begin
       overflow <= 1'b1;
@@ -111,7 +112,7 @@ module brx_elastic_buffer (
 
   brx_sync u_overflow_sync (
     .clk   (core_clk),
-    .clear (core_flush),
+    .clear (1'b0),
     .d     (overflow),
     .q     (overflow_seen)
   );

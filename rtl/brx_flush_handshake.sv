@@ -18,16 +18,19 @@ module brx_flush_handshake (
   logic remote_acknowledge_seen;
   logic waiting;
 
+  // The acknowledger and both synchronizers have no reset. A reset that
+  // cleared them mid-handshake would drop the acknowledgement for a cycle
+  // and let a waiting requester on the other side run early.
   brx_sync u_request_sync (
     .clk   (clk),
-    .clear (reset),
+    .clear (1'b0),
     .d     (remote_request),
     .q     (remote_request_seen)
   );
 
   brx_sync u_acknowledge_sync (
     .clk   (clk),
-    .clear (reset),
+    .clear (1'b0),
     .d     (remote_acknowledge),
     .q     (remote_acknowledge_seen)
   );
@@ -60,14 +63,17 @@ module brx_flush_handshake (
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= remote_request_seen;
-    end
+    acknowledge <= remote_request_seen;
   end
 
-  assign flush  = reset | request | remote_request_seen | acknowledge;
+  // ==========================================================================
+  // Pointer control
+  // ==========================================================================
+
+  // A requester stops at once but zeroes its pointer only after the other
+  // side acknowledges. Zeroing earlier lets the zero pointer overtake the
+  // request through the synchronizers, and the reader then sees stale words.
+  assign flush  = remote_request_seen | acknowledge | (request & remote_acknowledge_seen);
   assign active = ~reset & ~request & ~waiting & ~remote_request_seen & ~acknowledge;
 
 endmodule

@@ -154,6 +154,7 @@ module brx_lane
 
   brx_elastic_buffer u_buffer (
     .lane_clk      (lane_clk),
+    .lane_reset    (lane_reset),
     .lane_flush    (lane_flush),
     .scan_en       (scan_en),
     .write_request (entry_valid),
@@ -173,7 +174,7 @@ module brx_lane
 
   brx_sync u_lock_sync (
     .clk   (core_clk),
-    .clear (core_reset),
+    .clear (1'b0),
     .d     (locked),
     .q     (locked_seen)
   );

@@ -40,9 +40,15 @@ module brx_scheduler
   // FIFOs
   input  logic               desc_valid,
   input  descriptor_t        desc_head,
+  input  logic               desc_more,
+  input  descriptor_t        desc_next,
+  input  logic               desc_push,
+  input  descriptor_t        desc_push_data,
   output logic               desc_pop,
   input  logic               ctx_valid,
   input  context_t           ctx_head,
+  input  logic               ctx_more,
+  input  context_t           ctx_next,
   output logic               ctx_pop,
   output logic               ctx_push,
   output context_t           ctx_data,
@@ -61,12 +67,28 @@ module brx_scheduler
 
   typedef enum logic [1:0] {IDLE, LOAD, TRAIN, DRAIN} state_t;
 
+  state_t      state;
+  word_time_t  burst_start;
+  word_time_t  burst_first;
+  logic [7:0]  burst_preamble;
+  logic [3:0]  burst_window;
+  logic [2:0]  burst_extra_passes;
+  logic        burst_write_back;
+  logic [15:0] burst_length;
+  word_time_t  pointer;
+  logic [7:0]  pass_index;
+  logic [2:0]  pass_count;
+  logic [9:0]  lag;
+  logic [3:0]  drain_count;
+  logic [1:0]  load_stage;
+
   // ==========================================================================
   // Write time and marker check
   // ==========================================================================
 
   word_time_t write_time;
   word_time_t output_time;
+  word_time_t release_write;
   logic       marker_slot;
   logic [3:0] marker_good;
 
@@ -86,10 +108,12 @@ module brx_scheduler
   assign write_data    = marker_slot ? '0 : rd_data;
 
   // output_time runs REPLAY_LAG words behind write_time
+  assign release_write = {target, 11'd0};
+
   always_ff @(posedge clk) begin
     if (release_go) begin
-      write_time  <= {target, 11'd0};
-      output_time <= {target, 11'd0} - word_time_t'(REPLAY_LAG);
+      write_time  <= release_write;
+      output_time <= release_write - word_time_t'(REPLAY_LAG);
     end else if (word_valid) begin
       write_time  <= write_time + 27'd1;
       output_time <= output_time + 27'd1;
@@ -100,17 +124,35 @@ module brx_scheduler
   // Output job
   // ==========================================================================
 
+  // out_offset and out_span follow the head of the context FIFO, so that
+  // the issue decision needs no 27-bit subtraction. A release comes only
+  // after a reset or restart has emptied the FIFO, so it needs no reload.
   word_time_t  out_offset;
   logic [16:0] out_span;
   logic        out_issue;
   logic        out_first;
+  logic        ctx_to_next;
+  logic        ctx_to_pushed;
 
-  assign out_offset = output_time - ctx_head.first;
-  assign out_span   = 17'(ctx_head.window) + 17'(ctx_head.length);
   assign out_issue  = word_valid & ctx_valid & ~|out_offset[26:17]
                     & (out_offset[16:0] <= out_span);
   assign out_first  = out_offset == '0;
   assign ctx_pop    = out_issue & (out_offset[16:0] == out_span);
+
+  assign ctx_to_next   = ctx_pop & ctx_more;
+  assign ctx_to_pushed = ctx_push & (~ctx_valid | (ctx_pop & ~ctx_more));
+
+  always_ff @(posedge clk) begin
+    if (ctx_to_next) begin
+      out_offset <= output_time + 27'(word_valid) - ctx_next.first;
+      out_span   <= 17'(ctx_next.window) + 17'(ctx_next.length);
+    end else if (ctx_to_pushed) begin
+      out_offset <= output_time + 27'(word_valid) - burst_first;
+      out_span   <= 17'(burst_window) + 17'(burst_length);
+    end else if (word_valid) begin
+      out_offset <= out_offset + 27'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (out_issue) begin
@@ -125,22 +167,6 @@ module brx_scheduler
   // Training engine
   // ==========================================================================
 
-  state_t      state;
-  word_time_t  burst_start;
-  word_time_t  burst_deadline;
-  word_time_t  burst_first;
-  logic [7:0]  burst_preamble;
-  logic [3:0]  burst_window;
-  logic [2:0]  burst_extra_passes;
-  logic        burst_write_back;
-  logic [15:0] burst_length;
-  word_time_t  pointer;
-  logic [7:0]  pass_index;
-  logic [2:0]  pass_count;
-  logic [9:0]  lag;
-  logic [3:0]  drain_count;
-  logic [1:0]  load_stage;
-
   // Head of the descriptor FIFO
   word_time_t head_age;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -151,9 +177,35 @@ module brx_scheduler
   logic       head_stale;
   logic       idle_active;
   logic       take;
+  logic       desc_to_next;
+  logic       desc_to_pushed;
 
-  assign head_age     = write_time - desc_head.start;
-  assign head_late    = write_time - desc_head.deadline;
+  // head_age and head_late hold write_time - start and write_time - deadline
+  // of the head, kept as counters for timing. A pop needs RUN, so it never
+  // meets a release, and release_go selects only after the subtractions
+  // because it arrives late.
+  assign desc_to_next   = desc_pop & desc_more;
+  assign desc_to_pushed = desc_push & (~desc_valid | (desc_pop & ~desc_more));
+
+  always_ff @(posedge clk) begin
+    if (desc_to_next) begin
+      head_age  <= write_time + 27'(word_valid) - desc_next.start;
+      head_late <= write_time + 27'(word_valid) - desc_next.deadline;
+    end else if (desc_to_pushed && release_go) begin
+      head_age  <= release_write - desc_push_data.start;
+      head_late <= release_write - desc_push_data.deadline;
+    end else if (desc_to_pushed) begin
+      head_age  <= write_time + 27'(word_valid) - desc_push_data.start;
+      head_late <= write_time + 27'(word_valid) - desc_push_data.deadline;
+    end else if (release_go) begin
+      head_age  <= release_write - desc_head.start;
+      head_late <= release_write - desc_head.deadline;
+    end else if (word_valid) begin
+      head_age  <= head_age + 27'd1;
+      head_late <= head_late + 27'd1;
+    end
+  end
+
   assign head_waiting = head_age == '0 || head_age[26];
   assign head_stale   = |head_age[25:8] || !head_late[26];
   assign idle_active  = state == IDLE && run && !restart && desc_valid && !head_waiting;
@@ -167,7 +219,15 @@ module brx_scheduler
   logic       pass_end;
   logic       last_pass;
 
-  assign burst_late  = write_time - burst_deadline;
+  // burst_late is read only in TRAIN, which a release never meets
+  always_ff @(posedge clk) begin
+    if (take) begin
+      burst_late <= head_late + 27'(word_valid);
+    end else if (word_valid) begin
+      burst_late <= burst_late + 27'd1;
+    end
+  end
+
   assign end_early   = !burst_late[26] || |lag[9:8]
                      || (pass_count != 3'd0 && desc_valid && !head_waiting);
   assign unwritten   = pass_count == 3'd0 && lag == '0;
@@ -249,7 +309,6 @@ module brx_scheduler
   always_ff @(posedge clk) begin
     if (take) begin
       burst_start        <= desc_head.start;
-      burst_deadline     <= desc_head.deadline;
       burst_first        <= desc_head.start + 27'(desc_head.preamble);
       burst_preamble     <= desc_head.preamble;
       burst_window       <= desc_head.window;

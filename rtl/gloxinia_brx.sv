@@ -333,11 +333,15 @@ module gloxinia_brx
   logic               desc_valid;
   logic               desc_full;
   descriptor_t        desc_head;
+  logic               desc_more;
+  descriptor_t        desc_next;
   logic               ctx_push;
   context_t           ctx_data;
   logic               ctx_pop;
   logic               ctx_valid;
   context_t           ctx_head;
+  logic               ctx_more;
+  context_t           ctx_next;
 
   logic               store_read_request;
   logic               store_read_grant;
@@ -379,9 +383,15 @@ module gloxinia_brx
     .out_length         (out_length),
     .desc_valid         (desc_valid),
     .desc_head          (desc_head),
+    .desc_more          (desc_more),
+    .desc_next          (desc_next),
+    .desc_push          (desc_push),
+    .desc_push_data     (desc_data),
     .desc_pop           (desc_pop),
     .ctx_valid          (ctx_valid),
     .ctx_head           (ctx_head),
+    .ctx_more           (ctx_more),
+    .ctx_next           (ctx_next),
     .ctx_pop            (ctx_pop),
     .ctx_push           (ctx_push),
     .ctx_data           (ctx_data),
@@ -414,7 +424,9 @@ module gloxinia_brx
     .pop       (desc_pop),
     .valid     (desc_valid),
     .full      (desc_full),
-    .head      (desc_head)
+    .head      (desc_head),
+    .more      (desc_more),
+    .next_head (desc_next)
   );
 
   brx_context_fifo u_contexts (
@@ -425,7 +437,9 @@ module gloxinia_brx
     .push_data (ctx_data),
     .pop       (ctx_pop),
     .valid     (ctx_valid),
-    .head      (ctx_head)
+    .head      (ctx_head),
+    .more      (ctx_more),
+    .next_head (ctx_next)
   );
 
   // ==========================================================================

@@ -17,6 +17,7 @@ module gloxinia_brx_tb;
   localparam int          RELEASE_DELAY = 13;
   localparam int          CASE_WORDS    = 8192;
   localparam int          CASE_PACKETS  = 1024;
+  localparam int          RESTART_QUIET = 2;
 
   // The PHY switches lane data 250 ps after the rising edge, in the middle of
   // the 60 ps to 450 ps window in which it may change.
@@ -175,6 +176,11 @@ module gloxinia_brx_tb;
   logic [15:0] fault_sequence [4];
   int          fault_left     [4];
 
+  longint      hunt_from_ps   [4];
+  bit          hunt_found     [4];
+  bit          hunt_close     [4];
+  logic [15:0] hunt_marker    [4];
+
   localparam int FAULT_NONE    = 0;
   localparam int FAULT_DROP    = 1;
   localparam int FAULT_CORRUPT = 2;
@@ -228,6 +234,11 @@ module gloxinia_brx_tb;
       end
       marker_edge_ps[lane][number[7:0]] = edge_ps;
       marker_number[lane][number[7:0]]  = number;
+      if (!hunt_found[lane] && value[47:16] == PATTERN && edge_ps >= hunt_from_ps[lane]) begin
+        hunt_found[lane]  = 1'b1;
+        hunt_marker[lane] = number;
+        hunt_close[lane]  = edge_ps < hunt_from_ps[lane] + 8 * lane_ps;
+      end
     end else begin
       value = lane_samples(lane, word) ^ scramble_mask[lane][word[10:0] - 11'd1];
     end
@@ -489,6 +500,7 @@ module gloxinia_brx_tb;
         release_edge = core_edges;
         start_case();
         $display("release %0d at edge %0d, seq %04h", release_count, release_edge, sts_align_seq);
+        check_target();
       end else if (sts_aligned !== 1'b1 && aligned_seen) begin
         aligned_seen = 1'b0;
         loss_count++;
@@ -496,6 +508,7 @@ module gloxinia_brx_tb;
           fail($sformatf("alignment lost in cycle %0d of the window", case_cycle));
         if (case_running)
           stop_case(1'b1);
+        arm_quiet_at(core_edges + RESTART_QUIET);
       end
 
       if (case_running)
@@ -540,8 +553,60 @@ module gloxinia_brx_tb;
   end
 
   task automatic arm_quiet();
-    quiet_armed     = 1'b1;
-    quiet_from_edge = core_edges + 32;
+    arm_quiet_at(core_edges + 32);
+  endtask
+
+  // The formatter is cleared by the restart, so sym_valid must be low soon
+  // after sts_aligned falls, whatever the reset that caused it.
+  task automatic arm_quiet_at(longint from_edge);
+    if (!quiet_armed || from_edge < quiet_from_edge)
+      quiet_from_edge = from_edge;
+    quiet_armed = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Release target
+  // ==========================================================================
+
+  // A lane that relocks finds marker M first and confirms on M+1, so the
+  // last report that completes the deskew set carries M+1 and the target is
+  // M+2. A marker presented just after the reset ends may be missed.
+  logic [3:0]  relock_mask = '0;
+
+  task automatic check_target();
+    logic [15:0] latest;
+    bit          close;
+    bit          first;
+    if (relock_mask == 4'h0)
+      return;
+    first  = 1'b1;
+    latest = '0;
+    close  = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!relock_mask[lane])
+        continue;
+      if (!hunt_found[lane]) begin
+        fail($sformatf("release target: lane %0d found no marker after its reset", lane));
+        relock_mask = '0;
+        return;
+      end
+      if (first || (hunt_marker[lane] != latest && 16'(hunt_marker[lane] - latest) < 16'h8000)) begin
+        latest = hunt_marker[lane];
+        close  = hunt_close[lane];
+      end else if (hunt_marker[lane] == latest) begin
+        close = close | hunt_close[lane];
+      end
+      first = 1'b0;
+    end
+    if (sts_align_seq !== latest + 16'd2 && !(close && sts_align_seq === latest + 16'd3))
+      fail($sformatf("release target %04h, expected %04h after the relock on marker %04h",
+                     sts_align_seq, latest + 16'd2, latest));
+    relock_mask = '0;
+  endtask
+
+  task automatic start_hunt(int lane);
+    hunt_from_ps[lane] = now_ps();
+    hunt_found[lane]   = 1'b0;
   endtask
 
   // ==========================================================================
@@ -583,6 +648,7 @@ module gloxinia_brx_tb;
     repeat (cycles) lane_edge(lane);
     #(ps_to_ns(LANE_RESET_PS));
     lane_rst_n[lane] = 1'b1;
+    start_hunt(lane);
   endtask
 
   task automatic lanes_reset(logic [3:0] mask, int cycles);
@@ -611,7 +677,7 @@ module gloxinia_brx_tb;
     for (int lane = 1; lane < 4; lane++)
       if (lane_lag_ps[lane] < earliest)
         earliest = lane_lag_ps[lane];
-    marker = {lane_word_now[0][26:11] + 16'd2, 11'd0};
+    marker = {start_number(), 11'd0};
     stream_base = marker - 27'(words_before) - 27'((end_ps - earliest) / lane_ps);
   endtask
 
@@ -637,10 +703,27 @@ module gloxinia_brx_tb;
         lane_lag_ps[lane] = low + 2 * longint'(random_range(0, int'((high - low) / 2)));
   endtask
 
+  // Start markers take turns between the top of the 16-bit range, so that
+  // alignment and bursts cross the wrap, and random numbers with bit 7 clear
+  // or set.
+  int number_draws = 0;
+
+  function automatic logic [15:0] start_number();
+    logic [15:0] number = 16'(next_random());
+    case (number_draws % 3)
+      0:       number = 16'hFFFB + 16'(random_range(0, 4));
+      1:       number[7] = 1'b0;
+      default: number[7] = 1'b1;
+    endcase
+    number_draws++;
+    return number;
+  endfunction
+
   // Core and all lanes together. New lags and the stream jump are applied a
   // few cycles into the reset, once the lane synchronizers hold it.
   task automatic full_reset(bit probe);
     stop_case(1'b0);
+    relock_mask = 4'hF;
     fork
       lanes_reset(4'hF, RESET_CYCLES);
       begin
@@ -840,7 +923,8 @@ module gloxinia_brx_tb;
     int          late;
 
     // Stream and lags
-    number      = 16'(next_random());
+    relock_mask = 4'hF;
+    number      = start_number();
     stream_base = {number, 11'd0} - 27'd60;
     if (worst_phase) begin
       early = random_range(0, 3);
@@ -881,6 +965,7 @@ module gloxinia_brx_tb;
     repeat (edges) lane_edge(lane);
     #(ps_to_ns(LANE_RESET_PS));
     lane_rst_n[lane] = 1'b1;
+    start_hunt(lane);
   endtask
 
   // ==========================================================================
@@ -938,14 +1023,25 @@ module gloxinia_brx_tb;
     power_up(1'b0);
     wait_release(16000, "lane_reset power-up");
 
+    // Lanes 0 and 2 are reset while a burst is sent, lanes 1 and 3 once the
+    // window is over and everything is idle. An idle restart must add bit 0
+    // and nothing else, since the engine is in IDLE and the context FIFO empty.
     for (int lane = 0; lane < 4; lane++) begin
-      wait_case_cycle(traffic_cycle());
+      if (lane % 2 == 0)
+        wait_case_cycle(traffic_cycle());
+      else
+        wait_window($sformatf("lane %0d idle", lane));
+      relock_mask = 4'b0001 << lane;
       lanes_reset(4'b0001 << lane, RESET_CYCLES);
       check_flag_zero_set($sformatf("lane %0d reset", lane));
+      if (lane % 2 == 1 && sts_flags !== (expected_flags | 8'h01))
+        fail($sformatf("lane %0d idle reset: sts_flags %02h, expected %02h",
+                       lane, sts_flags, expected_flags | 8'h01));
       wait_release(16000, $sformatf("lane %0d reset", lane));
     end
 
     wait_case_cycle(traffic_cycle());
+    relock_mask = 4'hF;
     lanes_reset(4'hF, RESET_CYCLES);
     check_flag_zero_set("all lanes reset");
     wait_release(16000, "all lanes reset");
@@ -1005,32 +1101,33 @@ module gloxinia_brx_tb;
   endtask
 
   task automatic run_lane_faults();
-    logic [15:0] predicted;
     longint      write_ps;
     longint      c0;
     int          lane;
 
-    // Six words of skew at the worst phase, with a marker dropped in traffic
+    // Six words of skew at the worst phase
     power_up(1'b1);
-    predicted = stream_base[26:11] + 16'd3;
     wait_release(16000, "six-word skew");
-    if (sts_align_seq !== predicted)
-      $display("six-word skew: target %04h, not the predicted %04h", sts_align_seq, predicted);
     write_ps = earliest_write_ps(case_align_seq);
     c0 = first_core_edge_after(write_ps);
     $display("FIGURE skew_write_to_c0_ps %0d", (c0 - 1) * core_ps + core_half_ps - write_ps);
     check_release_edge("six-word skew");
 
-    lane = random_range(0, 3);
-    fault_kind[lane]     = FAULT_DROP;
-    fault_sequence[lane] = case_align_seq + 16'd1;
-    fault_left[lane]     = 1;
+    // Two markers in a row dropped on every lane, inside the checked window
+    for (int lane = 0; lane < 4; lane++) begin
+      fault_kind[lane]     = FAULT_DROP;
+      fault_sequence[lane] = case_align_seq + 16'd1;
+      fault_left[lane]     = 2;
+    end
     wait_window("six-word skew");
-    if (fault_left[lane] != 0)
-      fail("dropped marker: not sent inside the window");
-    if (loss_count != 0 || sts_flags[0] !== 1'b0)
-      fail("six-word skew and dropped marker: alignment lost");
-    $display("dropped marker %04h on lane %0d kept the alignment", case_align_seq + 16'd1, lane);
+    for (int lane = 0; lane < 4; lane++)
+      if (fault_left[lane] != 0)
+        fail($sformatf("dropped markers: lane %0d not done inside the window", lane));
+    if (loss_count != 0 || sts_flags[0] !== 1'b0 || sts_aligned !== 1'b1 ||
+        sts_align_seq !== case_align_seq)
+      fail("six-word skew and two dropped markers: alignment lost");
+    $display("dropped markers %04h and %04h on every lane kept the alignment",
+             case_align_seq + 16'd1, case_align_seq + 16'd2);
 
     // The bursts case does not clear sts_flags, so the runs after a restart
     // replay the resets case, which does.
@@ -1138,6 +1235,7 @@ module gloxinia_brx_tb;
       if (kind == 0) begin
         core_reset(random_range(RESET_CYCLES, 40));
       end else begin
+        relock_mask = mask;
         fork
           if (kind == 2)
             core_reset(random_range(RESET_CYCLES, 40));
@@ -1183,6 +1281,10 @@ module gloxinia_brx_tb;
       fault_left[lane]     = 0;
       fault_sequence[lane] = '0;
       lane_word_now[lane]  = '0;
+      hunt_from_ps[lane]   = 0;
+      hunt_found[lane]     = 1'b0;
+      hunt_close[lane]     = 1'b0;
+      hunt_marker[lane]    = '0;
       for (int slot = 0; slot < 256; slot++) begin
         marker_edge_ps[lane][slot] = 0;
         marker_number[lane][slot]  = ~16'(slot);
@@ -1215,6 +1317,7 @@ module gloxinia_brx_tb;
       random_state = random_state * 31 + 32'(test_name[i]);
     if (random_state == 0)
       random_state = 1;
+    number_draws = int'(random_state % 3);
     $display("test %s, case %s, seed %0d, core %0d ps, lane %0d ps",
              test_name, case_name, seed, core_ps, lane_ps);
 

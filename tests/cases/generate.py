@@ -486,6 +486,92 @@ def resets():
     return smoke("resets", clear=True)
 
 
+# Each burst gets its own CORR_THRESHOLD, written in the idle gap before it:
+# either exactly the correlation at the delimiter, or one above the best
+# position ahead of it. Every term of the sum then decides the position found.
+THRESHOLD_CHANNELS = [MILD, SHORT, STRONG, CLEAN]
+THRESHOLD_BURSTS = 24
+
+
+def threshold_case(levels=None):
+    case = Case("threshold", 7)
+    cycle = 4
+    for k, channel in enumerate(THRESHOLD_CHANNELS):
+        cycle = case.tap_write(cycle, 60 + k, channel.coeffs())
+
+    start = 100
+    previous = None
+    for k in range(THRESHOLD_BURSTS):
+        window = 2 + k % 7
+        length = 3
+        position = 32 * (window - 1) + (5 * k + 3) % 32
+        end = start + 32 + window + length
+        if start % bm.MARKER_PERIOD < 8 or start // bm.MARKER_PERIOD != (end + 1) // bm.MARKER_PERIOD:
+            start = (end // bm.MARKER_PERIOD + 1) * bm.MARKER_PERIOD + 8
+            end = start + 32 + window + length
+        if end >= WORD_LIMIT - 1:
+            break
+        plan = Burst(60 + k % 4, start, 32, window=window, passes=1, length=length,
+                     channel=THRESHOLD_CHANNELS[k % 4], position=position)
+
+        # the gap after the previous burst's last output
+        if previous is not None:
+            cycle = max(cycle, bm.output_cycle(previous.descriptor.end) + 4)
+        level = 160 if levels is None else levels[k]
+        cycle = case.register(cycle, bm.CORR_THRESHOLD, level)
+        cycle = case.burst(cycle, plan)
+        if bm.write_cycle(start) < cycle + 4:
+            raise ValueError("threshold: burst %d starts before its descriptor" % k)
+
+        previous = plan
+        start = plan.descriptor.end + 1
+        while bm.write_cycle(start) < bm.output_cycle(plan.descriptor.end) + 16:
+            start += 1
+    return case
+
+
+def burst_values(case):
+    """Soft values of each burst's output range, seen by the model."""
+    values = {}
+    original = bm.BrxCore.format_word
+
+    def format_word(core, item, edge):
+        original(core, item, edge)
+        formatter = core.formatter
+        if formatter is not None and formatter.context is item.context:
+            values[item.context.descriptor.start] = list(formatter.values)
+
+    bm.BrxCore.format_word = format_word
+    try:
+        case.simulate()
+    finally:
+        bm.BrxCore.format_word = original
+    return values
+
+
+def threshold():
+    probe = threshold_case()
+    values = burst_values(probe)
+    levels = []
+    for k, plan in enumerate(probe.bursts):
+        d = plan.descriptor
+        sums = [bm.correlation(values[d.start], n, probe.delimiter)
+                for n in range(32 * d.window)]
+        peak = sums[plan.position]
+        ahead = max(sums[:plan.position])
+        if k % 3 == 0 and ahead < peak:
+            level = peak
+        else:
+            level = ahead + 1
+        if not 0 <= level <= min(peak, 255):
+            raise ValueError("threshold: burst %d has no usable level (%d, %d)"
+                             % (k, ahead, peak))
+        levels.append(level)
+    case = threshold_case(levels)
+    case.levels = levels
+    return case
+
+
 PHASE_STARTS = (600, 601, 602, 603, 604)
 
 
@@ -530,7 +616,7 @@ def compress(values):
 # Main
 # -----------------------------------------------------------------------------
 
-BUILDERS = [smoke, workload, latency, bursts, delimiter, config, resets]
+BUILDERS = [smoke, workload, latency, bursts, delimiter, config, resets, threshold]
 
 
 def main(names):
