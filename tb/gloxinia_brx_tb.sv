@@ -703,6 +703,22 @@ module gloxinia_brx_tb;
         lane_lag_ps[lane] = low + 2 * longint'(random_range(0, int'((high - low) / 2)));
   endtask
 
+  // Earliest or latest lag inside the skew budget for one lane in reset
+  task automatic edge_lag(int lane, bit earliest);
+    longint low;
+    longint high;
+    low  = 1;
+    high = 6 * lane_ps - 1;
+    for (int other = 0; other < 4; other++)
+      if (other != lane) begin
+        if (lane_lag_ps[other] - (6 * lane_ps - 2) > low)
+          low = lane_lag_ps[other] - (6 * lane_ps - 2);
+        if (lane_lag_ps[other] + (6 * lane_ps - 2) < high)
+          high = lane_lag_ps[other] + (6 * lane_ps - 2);
+      end
+    lane_lag_ps[lane] = earliest ? low : high;
+  endtask
+
   // Start markers take turns between the top of the 16-bit range, so that
   // alignment and bursts cross the wrap, and random numbers with bit 7 clear
   // or set.
@@ -1026,13 +1042,22 @@ module gloxinia_brx_tb;
     // Lanes 0 and 2 are reset while a burst is sent, lanes 1 and 3 once the
     // window is over and everything is idle. An idle restart must add bit 0
     // and nothing else, since the engine is in IDLE and the context FIFO empty.
+    // Lanes 1 and 2 come back as the earliest lane and lanes 0 and 3 as the
+    // latest, so the report that completes the deskew set is the first or
+    // the last of its marker.
     for (int lane = 0; lane < 4; lane++) begin
       if (lane % 2 == 0)
         wait_case_cycle(traffic_cycle());
       else
         wait_window($sformatf("lane %0d idle", lane));
       relock_mask = 4'b0001 << lane;
-      lanes_reset(4'b0001 << lane, RESET_CYCLES);
+      fork
+        lanes_reset(4'b0001 << lane, RESET_CYCLES);
+        begin
+          wait_cycles(5);
+          edge_lag(lane, lane == 1 || lane == 2);
+        end
+      join
       check_flag_zero_set($sformatf("lane %0d reset", lane));
       if (lane % 2 == 1 && sts_flags !== (expected_flags | 8'h01))
         fail($sformatf("lane %0d idle reset: sts_flags %02h, expected %02h",
