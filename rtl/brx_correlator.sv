@@ -194,6 +194,7 @@ module brx_correlator (
     /* verilator lint_off UNUSEDSIGNAL */
     logic [SCORE_LEVELS:0][5:0][10:0] rows;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic [10:0] total;
 
     assign rows[0][0] = {2'd0, ~agree_sum[position], 1'b1};
     assign rows[0][1] = {2'd0, ~agree_carry[position], 1'b1};
@@ -235,46 +236,9 @@ module brx_correlator (
       end
     end
 
-    // Sign of the two rows, whose last level leaves them inverted. The
-    // carry into the sign bit is a lookahead tree, kept through abc because
-    // abc sees the adder outputs as arriving at time zero and would map a
-    // ripple chain here.
-    logic [10:0]            left;
-    logic [10:0]            right;
-    (* keep *) logic [9:0]  generate_pair;
-    (* keep *) logic [9:0]  propagate_pair;
-    (* keep *) logic [4:0]  generate_2;
-    (* keep *) logic [4:0]  propagate_2;
-    (* keep *) logic [2:0]  generate_4;
-    (* keep *) logic [2:0]  propagate_4;
-    logic [1:0]             generate_8;
-    logic [1:0]             propagate_8;
-    logic                   carry_sign;
-
-    assign left           = ~rows[SCORE_LEVELS][0];
-    assign right          = ~rows[SCORE_LEVELS][1];
-    assign generate_pair  = left[9:0] & right[9:0];
-    assign propagate_pair = left[9:0] | right[9:0];
-
-    for (genvar i = 0; i < 5; i++) begin : g_lookahead_2
-      assign generate_2[i]  = generate_pair[2*i+1] | (propagate_pair[2*i+1] & generate_pair[2*i]);
-      assign propagate_2[i] = propagate_pair[2*i+1] & propagate_pair[2*i];
-    end
-
-    assign generate_4[0]  = generate_2[1] | (propagate_2[1] & generate_2[0]);
-    assign propagate_4[0] = propagate_2[1] & propagate_2[0];
-    assign generate_4[1]  = generate_2[3] | (propagate_2[3] & generate_2[2]);
-    assign propagate_4[1] = propagate_2[3] & propagate_2[2];
-    assign generate_4[2]  = generate_2[4];
-    assign propagate_4[2] = propagate_2[4];
-
-    assign generate_8[0]  = generate_4[1] | (propagate_4[1] & generate_4[0]);
-    assign propagate_8[0] = propagate_4[1] & propagate_4[0];
-    assign generate_8[1]  = generate_4[2];
-    assign propagate_8[1] = propagate_4[2];
-
-    assign carry_sign          = generate_8[1] | (propagate_8[1] & generate_8[0]);
-    assign score_hit[position] = ~(left[10] ^ right[10] ^ carry_sign);
+    // The last level leaves both rows inverted
+    assign total               = ~rows[SCORE_LEVELS][0] + ~rows[SCORE_LEVELS][1];
+    assign score_hit[position] = ~total[10];
   end
 
   // ==========================================================================

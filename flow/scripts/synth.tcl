@@ -44,11 +44,28 @@ hierarchy -check -top $design
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
-# No abc inside synth and no adder map: the kit's FAx1 and HAxp5 are slow,
-# so adders are left to the delay-driven mapping below.
+# No abc inside synth and no general adder map: the kit's FAx1 and HAxp5
+# are slow, so adders are left to the delay-driven mapping below.
 # Flattening keeps the wrapper path in each kit cell's name (for example
 # u_lane_clock_mux.u_mux), which the constraints use.
-synth -top $design -flatten -noabc
+synth -top $design -flatten -noabc -run begin:fine
+
+# The carry-save trees of these instances are mapped to FAx1 while the
+# other adders are still whole cells, which abc maps later. Their RTL writes
+# each level in the cell's inverted polarity, so the adders chain without
+# inverters.
+set adder_instances {u_correlator}
+foreach instance $adder_instances {
+  if {![catch {select -assert-any c:*$instance.*}]} {
+    simplemap c:*$instance.*
+    opt_expr
+    opt_clean
+    extract_fa -fa
+    techmap -map $platform_dir/yoSys/cells_adders_$primary_vt.v
+  }
+}
+
+synth -top $design -flatten -noabc -run fine:
 memory_map
 opt -purge
 yosys rename -wire
