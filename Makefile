@@ -132,6 +132,28 @@ $(LANE_DIR)/brx_lane.lef: $(LANE_DIR)/abstract.sum
 	done
 
 # ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS    := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# $(1) checkpoint, $(2) picture, $(3) extra LEF files
+define layout_picture
+CHECKPOINT=$(1) DEF=$(basename $(2)).def $(OPENROAD) flow/scripts/write_def.tcl > $(basename $(2))_image.log 2>&1
+QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/image.py -rd def_file=$(basename $(2)).def \
+  -rd lefs="$(abspath $(KIT_LEFS) $(3))" -rd out=$(2) >> $(basename $(2))_image.log 2>&1
+@rm -f $(basename $(2)).def
+endef
+
+.PHONY: lane-image
+lane-image: $(LANE_DIR)/place.png
+
+$(LANE_DIR)/place.png: $(LANE_DIR)/place.odb flow/scripts/image.py flow/scripts/write_def.tcl
+	$(call layout_picture,$<,$@,)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -175,10 +197,74 @@ endif
 # CI and models
 # ============================================================================
 
-ci-flow: lane-place lane-checks check-floorplan test-check-floorplan
+ci-flow: lane-place lane-checks
 
-TEST_TARGETS += ci-flow
-test: $(TEST_TARGETS)
+# ----------------------------------------------------------------------------
+# Test steps
+# ----------------------------------------------------------------------------
+
+# Each step writes its verdict into TEST_DIR when it passes. A step whose
+# prerequisite failed never runs, and the summary counts it as failed.
+TEST_DIR     := build/test
+TEST_JOBS    ?= 4
+BENCH_CHECKS ?= lock,design,bench,mutants
+TEST_STEPS   := model-checks bench ci-flow lane-early top-early check-floorplan test-check-floorplan
+
+# A sign-off run passes here with SIGNOFF PASS, or PARTIAL where checks were
+# left out. $(1) step name, $(2) arguments of signoff run
+define signoff_step
+@mkdir -p $(TEST_DIR)
+@signoff run $(2) > $(TEST_DIR)/$(1).log 2>&1; \
+  tail -n 1 $(TEST_DIR)/$(1).log; \
+  tail -n 1 $(TEST_DIR)/$(1).log | grep -qE '^SIGNOFF (PASS|PARTIAL)' || { grep -E '^(FAIL|ERROR)' $(TEST_DIR)/$(1).log; exit 1; }
+@echo pass > $(TEST_DIR)/$(1).result
+endef
+
+.PHONY: $(addprefix test-step-,$(TEST_STEPS))
+
+test-step-model-checks:
+	@mkdir -p $(TEST_DIR)
+	python3 model/test_brx_model.py > $(TEST_DIR)/model-checks.log 2>&1 || { tail -n 20 $(TEST_DIR)/model-checks.log; exit 1; }
+	@tail -n 1 $(TEST_DIR)/model-checks.log
+	@echo pass > $(TEST_DIR)/model-checks.result
+
+test-step-bench:
+	$(call signoff_step,bench,signoff/gloxinia_brx.toml --only $(BENCH_CHECKS) --out build/signoff/ci_bench)
+
+test-step-ci-flow: ci-flow
+	@echo pass > $(TEST_DIR)/ci-flow.result
+
+test-step-lane-early: $(LANE_DIR)/place.odb
+	$(call signoff_step,lane-early,signoff/brx_lane.toml --early $< --out build/signoff/ci_lane_early)
+
+test-step-top-early: top-synth
+	$(call signoff_step,top-early,signoff/gloxinia_brx.toml --early build/gloxinia_brx/synth.v --out build/signoff/ci_top_early)
+
+test-step-check-floorplan: check-floorplan
+	@echo pass > $(TEST_DIR)/check-floorplan.result
+
+test-step-test-check-floorplan: test-check-floorplan
+	@echo pass > $(TEST_DIR)/test-check-floorplan.result
+
+# ----------------------------------------------------------------------------
+# Test summary
+# ----------------------------------------------------------------------------
+
+test:
+	@rm -rf $(TEST_DIR)
+	@mkdir -p $(TEST_DIR)
+	@$(MAKE) --no-print-directory -k -j $(TEST_JOBS) --output-sync=target \
+	  $(addprefix test-step-,$(TEST_STEPS)) || true
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  if [ -f $(TEST_DIR)/$$step.result ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "test: $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 model:
 	@if [ -f formal/Makefile ]; then $(MAKE) -C formal; else echo "model: no formal/Makefile"; fi

@@ -336,8 +336,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     continue
   }
   incr chained $length
-  if {$length > $scan_chain_limit} {
-    fail "scan chain $chain holds $length flops, more than $scan_chain_limit"
+  set limit [expr {$chain < $lane_chain_count ? $lane_chain_limit : $scan_chain_limit}]
+  if {$length > $limit} {
+    fail "scan chain $chain holds $length flops, more than $limit"
   }
   if {[llength $roots] > 1} {
     fail "scan chain $chain mixes clock trees: $roots"

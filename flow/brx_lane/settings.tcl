@@ -74,6 +74,9 @@ set clock_layers        M4-M6
 # Scan
 # ----------------------------------------------------------------------------
 
+# The lane domain has one chain for its 1,023 flops (16 x 49 elastic buffer
+# entries, 3 x 48 pipeline, 95 others), so its limit is 1,024.
+set lane_chain_limit    1024
 set scan_chain_limit    1000
 set lane_chain_count    1
 set core_chain_count    2

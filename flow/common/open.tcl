@@ -32,3 +32,23 @@ read_lef $tech_lef
 foreach file $cell_lefs {
   read_lef $file
 }
+
+# ----------------------------------------------------------------------------
+# Macro and partition views
+# ----------------------------------------------------------------------------
+
+# MACRO_LEFS lists extra physical views and MACRO_LIBS_<corner> the timing
+# views of each corner, for a level that holds SRAMs or partitions.
+if {[info exists ::env(MACRO_LEFS)]} {
+  foreach file $::env(MACRO_LEFS) {
+    read_lef $file
+  }
+}
+foreach corner $corners {
+  if {![info exists ::env(MACRO_LIBS_$corner)]} {
+    continue
+  }
+  foreach file $::env(MACRO_LIBS_$corner) {
+    read_liberty -corner $corner $file
+  }
+}

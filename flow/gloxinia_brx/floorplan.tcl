@@ -2,7 +2,7 @@
 # floorplan.tcl       Top die, notch, partitions, SRAMs and pins
 # ============================================================================
 
-source flow/gloxinia_brx/open_top.tcl
+source flow/common/open.tcl
 source flow/gloxinia_brx/settings.tcl
 
 set build_dir $::env(BUILD_DIR)

@@ -2,7 +2,7 @@
 # pdn.tcl             Top power mesh, straps and feed points
 # ============================================================================
 
-source flow/gloxinia_brx/open_top.tcl
+source flow/common/open.tcl
 source flow/gloxinia_brx/settings.tcl
 
 set build_dir $::env(BUILD_DIR)
@@ -51,9 +51,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ============================================================================
 
 # The partitions' M6 straps are their supply pins, crossed here by the M7
-# straps of the mesh.
+# straps of the mesh. The core grid keeps out of a halo one row narrower
+# than the row cut. With the full halo the M5 straps stopped 12 nm short of
+# the first rail above u_lane3, which then had no via (PDN-0179).
 define_pdn_grid -name partitions -macro -cells $partition_master \
-  -halo [lrepeat 4 $partition_halo_um] -voltage_domains CORE
+  -halo [lrepeat 4 [expr {$partition_halo_um - 0.27}]] -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM supply pins are M4 bars across the macro, met by the M5 straps.

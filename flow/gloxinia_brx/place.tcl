@@ -2,7 +2,7 @@
 # place.tcl           Top placement and timing repair
 # ============================================================================
 
-source flow/gloxinia_brx/open_top.tcl
+source flow/common/open.tcl
 source flow/gloxinia_brx/settings.tcl
 
 set build_dir $::env(BUILD_DIR)
@@ -14,6 +14,7 @@ source $set_rc_script
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_dont_use $dont_use_cells
+set_max_fanout $max_fanout [current_design]
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -21,12 +22,30 @@ set_dont_use $dont_use_cells
 
 # The rows hold the corner and band only, so the density is that of the
 # target over the placement area plus the repair allowance.
+# Timing-driven placement keeps the buffers of its own repair, which would
+# leave scan_en with a handful of loads for the tree below. The net is held
+# until that tree is built.
+set_dont_touch [get_nets scan_en]
 global_placement -density [expr {$target_utilization + 0.08}] -timing_driven \
   -routability_driven -pad_left 1 -pad_right 1
+unset_dont_touch [get_nets scan_en]
+
+# ----------------------------------------------------------------------------
+# scan_en tree
+# ----------------------------------------------------------------------------
+
+source flow/gloxinia_brx/scan_enable.tcl
 
 # ----------------------------------------------------------------------------
 # Electrical and timing repair
 # ----------------------------------------------------------------------------
+
+# Lane pins face their partition pins across the notch gap or the channel,
+# where there are no rows. A port buffer would land in the corner, far from
+# both, so these nets are kept as plain wires.
+foreach lane {0 1 2 3} {
+  set_dont_touch [get_nets [list lane_data$lane\[*\] lane_rclk$lane lane_rst_n$lane]]
+}
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

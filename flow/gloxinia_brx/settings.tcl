@@ -37,10 +37,11 @@ set band_layers         {M2 M4 M6}
 set band_tracks_per_row {M2 6.0 M4 5.625 M6 3.6}
 
 # The band grows beyond its track height when the top's cells need more
-# room. Taps, repair buffers and the later clock tree are allowed 8% on top
-# of the scan netlist, so that the placed top lands at its target.
+# room. Placement on the real partition abstract grew the top's cell area
+# by 24% over the scan netlist (6,095 to 7,583 um2, with core_clk still
+# 260 ps short), and the band is sized for that growth.
 set target_utilization  0.52
-set growth_allowance    1.08
+set growth_allowance    1.24
 
 # Placement keep-out around the partitions, SRAMs and the notch
 set partition_halo_um   1.08
@@ -88,3 +89,8 @@ set bump_pitch_um       40.0
 set min_routing_layer   M2
 set max_routing_layer   M7
 set clock_layers        M4-M7
+
+# scan_en reaches every scan flop of the top. Without a fanout limit repair
+# strings it through a chain of BUFx16 that misses its 700 ps bound, and 24
+# gives a tree of three levels.
+set max_fanout          24

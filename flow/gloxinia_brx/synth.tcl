@@ -3,12 +3,11 @@
 # ============================================================================
 
 yosys -import
-source flow/common/platform.tcl
 
 # The partition and the SRAMs are instantiated as cells of these views,
 # which read_slang takes in place of any module of the same name.
-read_liberty -lib $lib_dir/fakeregfile_128x64.lib
-read_liberty -lib $lib_dir/fakeram_256x64.lib
-read_liberty -lib $::env(LANE_LIB_SS)
+foreach file $::env(MACRO_LIBS_SS) {
+  read_liberty -lib $file
+}
 
 source flow/scripts/synth.tcl

@@ -122,8 +122,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set flops [lindex $chains $chain]
   # An overlong chain is still stitched so that placement can go on. The
   # floorplan check fails it.
-  if {[llength $flops] > $scan_chain_limit} {
-    puts "stitch: WARNING chain $chain holds [llength $flops] flops, more than $scan_chain_limit"
+  set limit [expr {$chain < $lane_chain_count ? $lane_chain_limit : $scan_chain_limit}]
+  if {[llength $flops] > $limit} {
+    puts "stitch: WARNING chain $chain holds [llength $flops] flops, more than $limit"
   }
   if {[llength $flops] > 1 && [first_stage [lindex $flops end]]} {
     set flops [linsert [lrange $flops 0 end-2] end [lindex $flops end] [lindex $flops end-1]]

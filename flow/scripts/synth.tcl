@@ -54,15 +54,14 @@ synth -top $design -flatten -noabc -run begin:fine
 # other adders are still whole cells, which abc maps later. Their RTL writes
 # each level in the cell's inverted polarity, so the adders chain without
 # inverters.
-set adder_instances {u_correlator}
-foreach instance $adder_instances {
-  if {![catch {select -assert-any c:*$instance.*}]} {
-    simplemap c:*$instance.*
-    opt_expr
-    opt_clean
-    extract_fa -fa
-    techmap -map $platform_dir/yoSys/cells_adders_$primary_vt.v
-  }
+# Only the top holds the correlator. A failed select stops Yosys even
+# inside catch, so the check goes by the RTL file list.
+if {[lsearch -glob $rtl_files *brx_correlator.sv] >= 0} {
+  simplemap c:*u_correlator.*
+  opt_expr
+  opt_clean
+  extract_fa -fa
+  techmap -map $platform_dir/yoSys/cells_adders_$primary_vt.v
 }
 
 synth -top $design -flatten -noabc -run fine:
