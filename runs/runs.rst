@@ -19,7 +19,7 @@ Run  Level and change            Stage         WNS (ps)   TNS (ns)    Hold (ps) 
 003  top, stand-in partition     placement     -233.6     -190.8      -12.8      43,450 s.   59.7
 004  testbench, TAPS = 6         RTL bench     -          -           -          -           -
 005  brx_lane TAPS = 6           placement     +25.1      0           +15.4      24,465      59.1
-006  top, new correlator         placement     -244.1     -183.1      -15.6      35,194 s.   51.4
+006  top, new correlator, views  placement     -163.5     -109.4      -14.2      35,194 s.   51.5
 ===  ==========================  ============  =========  ==========  =========  ==========  ===========
 
 Cells are placed cells without taps, or synthesized cells where marked
