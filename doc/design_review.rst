@@ -146,8 +146,12 @@ hand against the plan, and each is answered below.
        its only pass after about 162 words.
      - high
      - The next burst's first word ends only repeat passes. A first pass
-       runs until its last word, the deadline or the overwrite bound.
-     - ``bursts`` (short burst between long ones); replay scheduler model
+       runs until its last word, the deadline or the overwrite bound. A long
+       run of short bursts can still leave the engine behind until a
+       deadline cuts a first pass, so the MAC must space first words at
+       least 60 words apart, and the parser does not check this yet.
+     - ``bursts`` (short burst between long ones); replay scheduler model;
+       full-size cycle model ``formal/replay_chain.py``
    * - 13
      - Descriptors whose start passes during a deskew restart blocked the
        queue until the 16-bit sequence number wrapped, about 173 ms.
@@ -165,3 +169,41 @@ hand against the plan, and each is answered below.
        slots. The parser checks words V to V+W of each descriptor against
        the slot positions and sets a status flag.
      - ``config`` (marker-clash descriptor)
+
+3. Findings of the protocol models
+==================================
+
+The Murphi models of the specification (section 10) found the cases below
+in the flush handshake. Zero-delay simulation cannot show them, because
+they need synchronizer bits that resolve on different edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A core reset during a lane's handshake cleared the core's
+       acknowledgement for one cycle, and the lane requester in WAIT took
+       the low as the end of its handshake.
+     - high
+     - The acknowledger and the handshake synchronizers have no reset.
+     - flush model
+   * - 16
+     - A zeroed write pointer overtook the flush request through the
+       synchronizers, so the core side saw a full buffer of stale entries.
+     - high
+     - A requester stops at once but zeroes its pointer only when it sees
+       the acknowledgement.
+     - flush model
+   * - 17
+     - A flush that starts on the release decision edge left the release
+       to reach an emptied buffer.
+     - medium
+     - That release counts as an underflow, so ``lane_ok`` falls and the
+       alignment fails with ``sts_flags`` bit 0.
+     - align model
