@@ -54,7 +54,9 @@ against the plan, `scan_en` into two partitions (77 and 56 ps over its
 scan stitching at the top, and everything from clock tree synthesis to a
 whole sign-off run. The own scripts for flat timing, skew, insertion, Gray
 bus skew, SLVT share, utilization, channels, loop count, the scan shift
-simulation and the four-state simulation are not written yet.
+simulation and the four-state simulation are not written yet. The bench
+does not yet keep a descriptor for a future burst queued across a deskew
+restart, and the parser does not flag first words closer than 60 words.
 
 ## Layout of the repository
 
