@@ -84,6 +84,23 @@ puts $handle "set_load 3.9"
 close $handle
 
 setundef -zero
+
+# Inputs that arrive late in the cycle: abc gives every input the whole
+# period, so the logic behind these ports is mapped first, alone, to the
+# time that their external delay leaves (late_input_ps, set by the level's
+# own synth.tcl). The cone runs through generic gates only and stops at the
+# registers, which dfflibmap has already mapped.
+if {[info exists late_input_ports]} {
+  set ports {}
+  foreach pattern $late_input_ports {
+    lappend ports w:$pattern
+  }
+  select -set late_cone {*}$ports %coe* %cie* {t:$_*_} %i
+  select -assert-min 1 @late_cone
+  puts "synth: the gates behind $late_input_ports are mapped to $late_input_ps ps"
+  select -count @late_cone
+  abc -D $late_input_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args @late_cone
+}
 abc -D $period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
