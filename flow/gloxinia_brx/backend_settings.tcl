@@ -35,7 +35,9 @@ set sram_clock_driver       BUFx12_ASAP7_75t_$primary_vt
 set gate_clone_master       ICGx2_ASAP7_75t_$primary_vt
 
 # Hold is repaired with a margin because hold inside a partition reads a
-# few ps worse in flat timing than through its view.
+# few ps worse in flat timing than through its view. What remains on the
+# extracted wires is left to the ECO stage: 30 ps here took 9,355 hold
+# buffers at the tree stage of run 013 and stopped it (RSZ-0060).
 set setup_margin_ps         0
 set hold_margin_ps          10
 

@@ -212,6 +212,65 @@ dict for {index place} $partition_places {
   $inst setPlacementStatus FIRM
 }
 
+# The partition's abstract leaves its outermost 1.07 um on the east and
+# 0.91 um on the south without obstruction, while its own M6 straps reach
+# the obstruction's edge. The top's router used those strips and ran
+# 26 wires into the straps in run 012. They are blocked here on every
+# layer that the partition uses, unless a pin lies in them.
+set strip_count 0
+foreach inst [dict values $partitions] {
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] origin_x origin_y
+  set orientation [$inst getOrient]
+  set obstructions [dict create]
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    dict lappend obstructions [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  dict for {layer_name boxes} $obstructions {
+    set layer [[$db getTech] findLayer $layer_name]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    set strips {}
+    if {$x0 > 0}       { lappend strips [list 0 0 $x0 $height] }
+    if {$x1 < $width}  { lappend strips [list $x1 0 $width $height] }
+    if {$y0 > 0}       { lappend strips [list $x0 0 $x1 $y0] }
+    if {$y1 < $height} { lappend strips [list $x0 $y1 $x1 $height] }
+    foreach strip $strips {
+      lassign $strip sx0 sy0 sx1 sy1
+      set has_pin 0
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] eq $layer && [$box xMax] > $sx0 && [$box xMin] < $sx1
+                && [$box yMax] > $sy0 && [$box yMin] < $sy1} {
+              set has_pin 1
+            }
+          }
+        }
+      }
+      if {$has_pin} {
+        continue
+      }
+      switch $orientation {
+        R0 { set placed [list [expr {$origin_x + $sx0}] [expr {$origin_y + $sy0}] [expr {$origin_x + $sx1}] [expr {$origin_y + $sy1}]] }
+        MY { set placed [list [expr {$origin_x + $width - $sx1}] [expr {$origin_y + $sy0}] [expr {$origin_x + $width - $sx0}] [expr {$origin_y + $sy1}]] }
+        default { error "floorplan: partition [$inst getName] in orientation $orientation" }
+      }
+      odb::dbObstruction_create $block $layer {*}$placed
+      incr strip_count
+    }
+  }
+}
+puts "floorplan: $strip_count strips beside the partitions' obstructions blocked"
+
 # ============================================================================
 # Replay row and tap store
 # ============================================================================

@@ -58,10 +58,16 @@ define_pdn_grid -name partitions -macro -cells $partition_master \
   -halo [lrepeat 4 [expr {$partition_halo_um - 0.27}]] -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# SRAM supply pins are M4 bars across the macro, met by the M5 straps.
+# SRAM supply pins are M4 bars across the macro. One or two straps of the
+# core grid's M5 crossed each replay macro, and its 4 mW then saw a static
+# drop of 8.3% at SS in run 012. The macros get M5 straps of their own
+# every 1.08 um, clear of the signal pins at the west edge.
 define_pdn_grid -name sram -macro -cells [list $replay_master $tap_store_master] \
   -halo [lrepeat 4 $macro_halo_um] -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width [dict get $m5_strap width] -spacing 0.42 \
+  -pitch 1.08 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -5,7 +5,7 @@
 # Sourced by the top placement stage after global placement. Fanout repair
 # alone builds scan_en as a chain up to twelve buffers deep, which misses
 # its 700 ps bound by 90 to 200 ps. Here every run of 20 loads along a
-# serpentine gets a leaf buffer, the leaves in each tile of 43.2 um get a
+# serpentine in a tile of 10.8 um gets a leaf buffer, the leaves in each tile of 43.2 um get a
 # branch buffer, and repair only buffers the long wires from the port to
 # the branches. Leaf and branch nets are kept from repair, which otherwise
 # rebuilds them as chains.
@@ -98,7 +98,20 @@ while {[llength $pending]} {
 set leaf_master   [$db findMaster BUFx6f_ASAP7_75t_$primary_vt]
 set branch_master [$db findMaster BUFx8_ASAP7_75t_$primary_vt]
 
-set leaves [buffer_groups [band_order $loads 5.4 $dbu] 16 $leaf_master scan_en_leaf $scan_enable]
+# Leaves serve loads of one tile of 10.8 um. Along the serpentine alone a
+# run of sixteen could span a sparse band: in run 012 one leaf's SE pins
+# saw a slew of 493 ps at SS, where the limit is 320 ps.
+set leaf_tile [expr {10.8 * $dbu}]
+set leaf_tiles [dict create]
+foreach load $loads {
+  lassign $load x y
+  dict lappend leaf_tiles "[expr {int($y / $leaf_tile)}] [expr {int($x / $leaf_tile)}]" $load
+}
+set leaves {}
+dict for {key group} [lsort -stride 2 -dictionary [dict get $leaf_tiles]] {
+  set prefix scan_en_leaf_[llength $leaves]
+  lappend leaves {*}[buffer_groups [band_order $group 5.4 $dbu] 16 $leaf_master $prefix $scan_enable]
+}
 
 # A tile of 43.2 um holds about ten leaves, and the port then sees about
 # two dozen branches.
@@ -121,7 +134,7 @@ foreach inst $old_buffers {
 }
 
 foreach net [$block getNets] {
-  if {[string match scan_en_leaf_net_* [$net getName]] || [string match scan_en_branch_*_net_* [$net getName]]} {
+  if {[string match scan_en_leaf_*_net_* [$net getName]] || [string match scan_en_branch_*_net_* [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
