@@ -2,9 +2,9 @@
 .. 011_top_tree_gates.rst   Top tree rebuilt, SRAM pins on track
 .. ==========================================================================
 
-==================================================
+===================================================
 Run 011: top clock tree rebuilt, SRAM pins on track
-==================================================
+===================================================
 
 The top was rebuilt from its floorplan by ``make top-place top-cts
 top-route THREADS=12`` (detailed routing at eight threads) on RTL 86560e9,
@@ -25,15 +25,15 @@ had stopped at 20% of that iteration. The picture shows the tree stage.
 Three tree structures were tried at the tree stage, each one read from the
 tree report and the worst paths before the next.
 
-============================================  =========  =========  =========  ========  =========
-Structure                                     Registers  SRAMs      Partitions Setup     Hold
-                                              (ps, SS)   (ps, SS)   (ps, SS)   (ps)      (ps)
-============================================  =========  =========  =========  ========  =========
-run 010: mux as placed, gate subtrees         581-664    477-670    539-549    -148.8    -0.8
-gates cloned by location, left on the tree    397-499    430-478    577-670    -171.0    -25.9
-gates off the tree, hung on nearest leaf      279-794    311-361    382-428    -177.0    -219.0
-gated registers on the trunk, gates re-cloned 350-414    383-405    393-440    -143.3    +2.2
-============================================  =========  =========  =========  ========  =========
+=============================================   =========  =========  ==========  ========  =========
+Structure                                       Registers  SRAMs      Partitions  Setup     Hold
+                                                (ps, SS)   (ps, SS)   (ps, SS)    (ps)      (ps)
+=============================================   =========  =========  ==========  ========  =========
+run 010: mux as placed, gate subtrees           581-664    477-670    539-549     -148.8    -0.8
+gates cloned by location, left on the tree      397-499    430-478    577-670     -171.0    -25.9
+gates off the tree, hung on nearest leaf        279-794    311-361    382-428     -177.0    -219.0
+gated registers on the trunk, gates re-cloned   350-414    383-405    393-440     -143.3    +2.2
+=============================================   =========  =========  ==========  ========  =========
 
 The partition figures include the view latency of 171 ps. Left on the
 trunk, the clones joined the tree builder's macro tree with the partitions,

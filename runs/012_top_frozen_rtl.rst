@@ -97,7 +97,38 @@ The extracted figures of the final stage (``final.rpt``) are:
 The partition rows include the view latency, so these are the tree
 report's figures and not flat timing. Scan shift through all 20 chains of
 this run's placed netlist, with the signed-off partition netlists, passed
-(16,177 flops). Not run in this session: the whole ``signoff run`` of the
-top, flat timing on its outputs and the scan shift on the routed netlist.
-The router's 26 shorts, the MAC input paths and the hold misses on the
-extracted wires are left to the next run.
+(16,177 flops).
+
+Whole sign-off
+==============
+
+The first whole ``signoff run signoff/gloxinia_brx.toml`` of the top ran
+on this run's final database and GDS at eight cores in 39 minutes. It
+failed, with 21 checks passed. The failed checks are listed below with
+their main figure.
+
+============  ===============================================================
+Check         Figure
+============  ===============================================================
+rtl           384 of 7,600 registers unmatched: the correlator's ``score_part``
+              flops carry the name of the adder input wire that they feed
+crossings     the four lane resets into the partitions had no entry
+routing       the 26 router violations at ``u_lane1``'s east edge
+lvs           one short, VDD to three top nets, the same place
+ir            8.28% VDD and 7.31% VSS at SS at a replay SRAM (limit 2%),
+              average drop 14.4 mV
+slack         setup -160.3 ps at SS (59 ends, MAC inputs), hold -16.8 ps at FF
+              (126 ends, partition outputs into the top's registers)
+electrical    81 pins over the slew limit at SS (320 ps), the worst 493 ps at
+              SE pins on one ``scan_en`` leaf; 196 lane ports reach their
+              partition pins with no buffer
+levels        the partition's sign-off was older than the parser's RTL
+record        the top had no row in the run table yet
+============  ===============================================================
+
+The clocks, exceptions, sdc, constrained, equiv, bench, gatesim, mutants,
+drc (145 of 725 windows drawn), power and macros checks passed. Power came
+to 97.9 mW, of which 83.8 mW are the partitions and SRAMs. The partition's
+sign-off was run again on the same database afterwards, on the current
+RTL, and passed (``SIGNOFF PASS brx_lane``, 14 minutes at six cores).
+

@@ -25,7 +25,7 @@ Run  Level and change            Stage         WNS (ps)   TNS (ns)    Hold (ps) 
 009  top clock tree and route    global route  -127.4     -3.4        -17.0      48,322      49.7
 010  top, M7 open to the router  global route  -159.9     -5.7        -46.4      47,738      49.4
 011  top tree, SRAM pins         global route  -173.2     -7.2        +2.8       47,137      49.9
-012  top, frozen RTL            GDS           -151.1     -2.8        -16.8      46,831      49.8
+012  top, frozen RTL             GDS           -151.1     -2.8        -16.8      46,831      49.8
 ===  ==========================  ============  =========  ==========  =========  ==========  ===========
 
 Cells are placed cells without taps, or synthesized cells where marked

@@ -92,6 +92,14 @@ scheme = "reset"
 from   = ["core_rst_n"]
 reason = "asynchronous core reset, synchronized by two flops at the top"
 
+# Each lane reset goes through the top as a plain wire to its partition,
+# whose own sign-off lists the two-flop synchronizer on the lane clock.
+[[crossing]]
+scheme = "reset"
+from   = ["lane_rst_n*"]
+to     = ["u_lane*.lane_rst_n"]
+reason = "asynchronous lane resets, synchronized by two flops on the lane clock inside each partition"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
