@@ -77,7 +77,7 @@ TOP_OPENROAD := openroad -no_init -exit
 TOP_YOSYS    := yosys -c
 
 .PHONY: top-lane-placeholder top-synth top-scan top-floorplan top-pdn top-place top-early top-image
-.PHONY: top-cts top-grt top-route top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-final-image
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -148,8 +148,16 @@ top-route: top-grt
 	  $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
 	@grep '^route:' $(TOP_BUILD)/route.log
 
-top-final: top-route
-	$(call top_stage,final,$(TOP_BUILD)/route.odb $(TOP_FLOW)/finish.tcl $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
+# Extracted hold and setup repair, and the router's violations, on the
+# routed database
+top-eco: top-route
+	$(call top_stage,eco,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route_drc.rpt $(TOP_FLOW)/eco_extract.tcl \
+	  $(TOP_FLOW)/eco.tcl $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
+	  sh -c '$(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl && $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl')
+	@grep '^eco:' $(TOP_BUILD)/eco.log
+
+top-final: top-eco
+	$(call top_stage,final,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/finish.tcl $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
 	  $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl)
 	@cat $(TOP_BUILD)/final.rpt
 

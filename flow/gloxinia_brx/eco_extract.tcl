@@ -1,0 +1,16 @@
+# ============================================================================
+# eco_extract.tcl     Parasitics of the routed top for its ECO
+# ============================================================================
+
+source flow/common/open.tcl
+source flow/gloxinia_brx/settings.tcl
+source flow/gloxinia_brx/backend_settings.tcl
+
+# Extraction drops the router's patches from the database, so it runs in a
+# session of its own and the ECO reads the SPEF back.
+set build_dir $::env(BUILD_DIR)
+read_db $build_dir/route.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/route.spef
