@@ -132,3 +132,36 @@ to 97.9 mW, of which 83.8 mW are the partitions and SRAMs. The partition's
 sign-off was run again on the same database afterwards, on the current
 RTL, and passed (``SIGNOFF PASS brx_lane``, 14 minutes at six cores).
 
+
+Flat timing and clock scripts
+=============================
+
+The project's own scripts then ran on the sign-off outputs of this run,
+with the partition's netlist and SPEF in all four places
+(``make flat-timing clock-tree gray-bus STA_STAGE=signoff``). Their
+failures are listed below.
+
+==================================  ============  ==========  ==============
+Figure                              Measured      Limit       Worst path
+==================================  ============  ==========  ==============
+func setup core_clk, SS             -202.9 ps     0           ``mac_data`` to
+                                    (-173.5 ns)               the FIFO
+func setup lane_rclk2, SS           -139.9 ps     0           ``scan_en`` into
+                                    (-114.7 ns)               ``u_lane2``
+func and shift hold, FF             -21.9 ps      0           issue taps into
+                                    (-293.5 ns)               ``u_lane2``
+core_clk skew over all sinks, SS    165.5 ps      100 ps      343.5 to 509.1
+==================================  ============  ==========  ==============
+
+The core_clk insertion (509.1 ps) and every lane clock meet their limits,
+and the Gray pointer buses pass (179.5 ps delay and 46.3 ps skew at SS).
+The latest sinks are the registers of ``u_lane2``, whose clock pin is fed
+over a long wire from a driver beside the nearest register leaf. Its
+latest registers are clocked about 90 ps after the top's latest (417.4 ps
+in the tree report). That lengthens the ``scan_en`` paths into ``u_lane2``
+and shortens the hold paths from the top's issue registers into it.
+
+Scan shift through all 20 chains of the routed netlist of this run's
+sign-off, with the partition's routed netlist in its four places, passed
+(``make scan-shift-top`` with the sign-off ``final.v`` of both levels,
+16,177 flops).
