@@ -26,6 +26,7 @@ Run  Level and change            Stage         WNS (ps)   TNS (ns)    Hold (ps) 
 010  top, M7 open to the router  global route  -159.9     -5.7        -46.4      47,738      49.4
 011  top tree, SRAM pins         global route  -173.2     -7.2        +2.8       47,137      49.9
 012  top, frozen RTL             GDS           -151.1     -2.8        -16.8      46,831      49.8
+013  top, MAC cone, ECO          sign-off      -88.3      -1.2        -7.7       47,864      50.2
 ===  ==========================  ============  =========  ==========  =========  ==========  ===========
 
 Cells are placed cells without taps, or synthesized cells where marked
@@ -34,4 +35,6 @@ and no router violation, and its figures are the sign-off command's. Run
 009 stopped in global routing with an overflow of 51,821, and run 010
 closed global routing with none. Run 012 is the top's first routed
 database and GDS, with 26 router violations left, and its figures are
-from the flow's extraction, not the sign-off command's.
+from the flow's extraction, not the sign-off command's. Run 013 went
+through a whole sign-off of the top, and its figures are the sign-off
+command's (hold in shift mode at SS).

@@ -18,19 +18,21 @@ both modes gave SIGNOFF PASS on its routed database and GDS (run 007, RTL
 of commit 1a3ca62, flow of commit 764de51). The partition RTL has not
 changed since.
 
-The top `gloxinia_brx` was rebuilt in run 012 on RTL of commit 476fc1f,
-with a new clock tree (root mux at the pin, clock gates cloned onto the
-tree's leaves, SRAM pins on their own drivers) and the SRAMs' pins on the
-routing tracks. It is routed and streamed to GDS for the first time, with
-26 router violations left (M6 shorts at `u_lane1`'s east edge). After
-extraction in the flow, the tree gives 341.8 to 417.4 ps over all sinks
-at SS, setup misses by 151.1 ps on 58 endpoints, the worst on MAC input
-paths, which reach the descriptor FIFO 65 um away in the band, and hold
-misses by 16.8 ps at FF. These figures come from the flow of the commit
-that adds the run 012 record. The top has had no whole sign-off run yet,
-so the block as a whole is not signed off.
+The top `gloxinia_brx` went through its first whole sign-off runs. Run 013
+(RTL of commit 476fc1f, flow of commit 1ad2842) maps the logic behind the
+MAC inputs on its own, blocks the strips of the partitions' abstracts
+that carry no obstruction, gives the SRAMs M5 straps of their own and
+repairs hold on the extracted wires by an ECO stage on the routed
+database. Its whole `signoff run` gave SIGNOFF FAIL with 23 checks passed,
+lvs, drc and levels among them. It misses setup by 88.3 ps on 25 MAC input
+paths and hold by 7.7 ps on two scan input paths in shift, leaves 19
+router violations in the top's own blockage beside `u_lane1`, has a static
+drop of 7.32% at a replay SRAM, and fails the rtl, crossings and
+electrical checks (see below). Flat timing on its sign-off outputs fails
+through the late clock of `u_lane2`. The block as a whole is not signed
+off.
 
-![Top level routed on its L floorplan (run 012)](doc/layout_top.png)
+![Top level routed on its L floorplan (run 013)](doc/layout_top.png)
 
 The RTL is frozen at commit 476fc1f. From here on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -46,21 +48,21 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Coefficient loop | at most 12 cycles | 9 | `make check-loop-count` on 476fc1f | met |
 | FFE taps | 3 to 7, nearest 24,000 cells | TAPS = 6 | 001 | met |
 | Partition cells | about 24,000 | 24,625 placed, 27,426 routed | 007 | met |
-| Top cells | about 15,000 | 38,407 synthesized, 46,831 placed after global routing, partitions left out | 012 | open: the correlator is about 15,000 |
+| Top cells | about 15,000 | 38,843 synthesized, 47,864 placed and routed, partitions left out | 013 | open: the correlator is about 15,000 |
 | Partition timing, sign-off | setup and hold met | +5.0 ps setup, +7.0 ps hold | 007 | met |
-| Top setup at placement, SS | core -50 ps, lane -64 ps | -94.1 ps, +111.3 ps | 012 | open: MAC input paths |
-| Top after routing, extracted in the flow | setup and hold met | -151.1 ps setup (58 ends), -16.8 ps hold (126 ends) | 012 | open |
-| Top routing | routed, no violation | overflow 0; 26 router violations after eight iterations, GDS written | 012 | open |
+| Top setup at placement, SS | core -50 ps, lane -64 ps | -34.6 ps, +111.3 ps | 013 | met |
+| Top timing, sign-off | setup and hold met | -88.3 ps setup (25 ends, MAC inputs), -7.7 ps hold (shift, two ends) | 013 | open |
+| Top routing | routed, no violation | 19 router violations after the ECO, in the top's blockage beside `u_lane1`; lvs and drc pass | 013 | open |
 | lane_rclk skew and insertion from the pin | 80 ps, 350 ps | 21.8 ps, 244.3 ps | 007, `make clock-tree STA_LEVEL=lane` | met in the partition |
-| core_clk skew and insertion | 100 ps, 600 ps | 75.7 ps and 417.4 ps over all sinks after extraction (tree report with the partitions' view latency, not flat) | 012 | met in the tree report, flat not run |
-| Gray pointer delay and bit skew | 700 ps, 150 ps | 179.5 ps, 46.3 ps (read pointer, SS) | 007, `make gray-bus STA_LEVEL=lane` | met |
-| Utilization | 58% partition, 52% top | 62.0% routed, 49.8% routed | 007, 012 | open |
+| core_clk skew and insertion | 100 ps, 600 ps | flat: 195.7 ps and 538.9 ps at SS over all 12,092 sinks; tree report with view latency: 70.8 ps and 412.2 ps | 013, `make clock-tree` | open: skew, through `u_lane2` |
+| Gray pointer delay and bit skew | 700 ps, 150 ps | 179.5 ps, 46.3 ps (read pointer, SS), also in all four places flat | 007, 013, `make gray-bus` | met |
+| Flat timing, both modes, SS and FF | met | setup -178.3 ps (scan_en into `u_lane2`), hold -53.1 ps at FF | 013, `make flat-timing` | open |
 | Channels | at most 12 um | 11.9 um | 006, `make check-floorplan-top` | met |
-| SLVT share | at most 32% | 5.3% partition, 3.0% top at placement | 007, 012 | met |
-| Static IR drop | 3% a rail | 0.30% partition | 007 | top not measured |
+| Utilization | 58% partition, 52% top | 62.0% routed, 50.2% routed | 007, 013 | open |
+| SLVT share | at most 32% | 5.3% partition, 2.9% top at placement | 007, 013 | met |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bench of 476fc1f | met |
 | Line and branch coverage | 90% | 99.50% and 97.95% | bench of 28b35bb | met, in CI |
-| Scan chains flushed | every chain | 20 chains, 16,177 flops: the top placed in run 012 with the signed-off partition netlists | 012, `make scan-shift-top` | routed top not run |
+| Static IR drop | 2% top, 1% partition | 0.30% partition; top 7.32% VDD, 6.15% VSS at a replay SRAM | 007, 013 | open at the top |
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` on 476fc1f | met, in CI |
 
 What is closed: the specification, interface and review documents, the
@@ -72,20 +74,32 @@ insertion, Gray pointer buses, SLVT share, floorplan and scan targets,
 loop count, scan shift and four-state simulations), each seen to fail on a
 bad input.
 
-What is open, with the rows of `signoff/pending`: the whole sign-off run
-of the top, and with it flat timing, core_clk skew measured flat and the
-scan shift on the routed netlist. The router leaves 26 M6 shorts at
-`u_lane1`'s east edge, for an ECO. The MAC input paths miss setup by
-151 ps, since the parser decodes a beat near the MAC pins and the
-descriptor FIFO that it writes stands in the band. Hold misses by 16.8 ps
-on the extracted wires. The partition's utilization after hold repair
-(62.0%) and the top's (49.8%) miss their targets. `scan_en` takes its
-whole 700 ps bound at both levels, which flat timing on the placed
-databases showed as a 224 ps miss, so the bound must be shared out between
-the levels. The parser does not flag first words closer than 60 words.
-Mutants 90, 93 and 108 of the control draw survive; each was judged
-equivalent or unobservable at the ports, and 93 only feeds pointer bits
-that are never read.
+What is open, with the rows of `signoff/pending`, from run 013:
+
+- The MAC input paths miss setup by 88.3 ps. Their logic takes 379 ps from
+  the port, and their capturing registers are clocked 74 ps before the
+  registers' mean arrival, from which the 550 ps budget counts.
+- `u_lane2`'s clock pin is reached over a long wire, and its registers are
+  clocked last (538.9 ps flat at SS). Flat timing fails through it on
+  `scan_en` setup (-178.3 ps) and on hold from the top's issue registers
+  (-53.1 ps at FF), and flat core_clk skew is 195.7 ps. `scan_en` takes
+  its whole 700 ps bound at both levels, so the bound must also be shared
+  out between the levels.
+- Static IR drop at the top is 7.32%. Most of it lies in the M8 and M9
+  mesh. An estimate with M8 and M9 straps 1.92 um wide at a 5.84 um pitch
+  gives about 3.1%, and denser M6 and M7 straps about 2%.
+- The rtl check fails because synthesis removes 736 constant bits of the
+  correlator's `agree_part` register, which the check then leaves free.
+- The lane resets pass through the top as wires, and the crossing check's
+  reset scheme wants a flip-flop at the partition pin.
+- The 196 lane ports reach their partition pins with no buffer, since the
+  top has no rows between them, and 57 pins exceed the 320 ps slew limit.
+- The router leaves 19 violations in the top's blockage beside `u_lane1`.
+- Utilization misses its targets: 62.0% in the partition, 50.2% at the
+  top. The parser does not flag first words closer than 60 words.
+- Mutants 90, 93 and 108 of the control draw survive; each was judged
+  equivalent or unobservable at the ports, and 93 only feeds pointer bits
+  that are never read.
 
 ## Layout of the repository
 
@@ -126,7 +140,7 @@ four-state simulation, each with its bad-input test.
 
 The flow stages of each level are make targets, for example
 `make lane-place`, `make lane-final lane-gds lane-abstract` and
-`make top-place top-cts top-grt top-route`, each saving a database in
+`make top-place top-cts top-grt top-route top-eco top-final top-gds`, each saving a database in
 `build/LEVEL/`. A stage reruns when the content of its inputs changes.
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each and
 then the own checks; it takes hours and runs outside CI.
