@@ -144,7 +144,7 @@ flip-flops. The lane chain holds the whole lane domain of its partition
 (1,023 flip-flops), so each lane clock tree keeps one scan port. Each
 partition has one lane chain and two core chains, ``scan_in[2:0]`` and
 ``scan_out[2:0]``, with index 0 the lane chain. The top's own flip-flops
-(about 6,450) take eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
+(about 6,390) take eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
 and the chains of partition K pass on bits ``8+3K`` to ``10+3K``, so that
 the top's scan ports are 20 bits wide. In the RTL every ``scan_out`` bit is
 driven low and the chains are stitched after placement.

@@ -118,6 +118,19 @@ module brx_correlator (
   logic [31:0][AGREE_ROWS-1:0][7:0] agree_rows;
   logic [31:0][AGREE_ROWS-1:0][7:0] agree_part;
 
+  // Bits of each row that stay one whatever the symbols: the inverted zero
+  // high bits of the terms and the fill bits of the carry rows. The mask
+  // holds for four levels only.
+  localparam logic [AGREE_ROWS-1:0][7:0] AGREE_ONES = {
+    8'b1110_0001,
+    8'b1100_0001,
+    8'b1110_0000,
+    8'b1100_0011,
+    8'b1110_0000,
+    8'b1100_0001,
+    8'b1110_0000
+  };
+
   for (genvar position = 0; position < 32; position++) begin : g_agree
     /* verilator lint_off UNUSEDSIGNAL */
     logic [AGREE_LEVELS:0][31:0][7:0] rows;
@@ -168,6 +181,8 @@ module brx_correlator (
 
   // Level l of the scan holds, for symbol j of the newest word, the sum of
   // the reliabilities from the start of j's block of 2^l symbols up to j.
+  // A sum of n 3-bit reliabilities is 3 + clog2(n) bits wide and the bits
+  // above it are zero.
   localparam int SCAN_LEVELS = 5;
   localparam int SCAN_SPLIT  = 3;
 
@@ -191,9 +206,33 @@ module brx_correlator (
   end
 
   always_ff @(posedge early_clk) begin
-    previous   <= symbols;
-    agree_part <= agree_rows;
-    scan_part  <= scan_early[SCAN_SPLIT];
+    previous <= symbols;
+  end
+
+  // Only the bits that can change are registered. The others are tied to
+  // their constant after the register, because synthesis removes such
+  // flip-flops and the netlist would then lack registers the RTL has.
+  for (genvar position = 0; position < 32; position++) begin : g_agree_hold
+    for (genvar row = 0; row < AGREE_ROWS; row++) begin : g_row
+      for (genvar b = 0; b < 8; b++) begin : g_bit
+        if (AGREE_ONES[row][b]) begin : g_one
+          assign agree_part[position][row][b] = 1'b1;
+        end else begin : g_held
+          always_ff @(posedge early_clk) begin
+            agree_part[position][row][b] <= agree_rows[position][row][b];
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 32; j++) begin : g_scan_hold
+    localparam int WIDTH = 3 + $clog2(j % 8 + 1);
+
+    always_ff @(posedge early_clk) begin
+      scan_part[j][WIDTH-1:0] <= scan_early[SCAN_SPLIT][j][WIDTH-1:0];
+    end
+    assign scan_part[j][7:WIDTH] = '0;
   end
 
   // ==========================================================================
@@ -233,6 +272,10 @@ module brx_correlator (
 
   logic [31:0][1:0][10:0] score_rows;
   logic [31:0][1:0][10:0] score_part;
+
+  // Bits of the two rows left that never change, for four levels
+  localparam logic [1:0][10:0] SCORE_ONES  = {11'b000_0000_0000, 11'b110_0000_0000};
+  localparam logic [1:0][10:0] SCORE_ZEROS = {11'b100_0000_0011, 11'b000_0000_0000};
 
   for (genvar position = 0; position < 32; position++) begin : g_score
     /* verilator lint_off UNUSEDSIGNAL */
@@ -278,10 +321,33 @@ module brx_correlator (
     assign score_rows[position][1] = rows[SCORE_LEVELS][1];
   end
 
-  always_ff @(posedge late_clk) begin
-    score_part    <= score_rows;
-    prefix        <= running;
-    prefix_before <= prefix;
+  for (genvar position = 0; position < 32; position++) begin : g_score_hold
+    for (genvar row = 0; row < 2; row++) begin : g_row
+      for (genvar b = 0; b < 11; b++) begin : g_bit
+        if (SCORE_ONES[row][b]) begin : g_one
+          assign score_part[position][row][b] = 1'b1;
+        end else if (SCORE_ZEROS[row][b]) begin : g_zero
+          assign score_part[position][row][b] = 1'b0;
+        end else begin : g_held
+          always_ff @(posedge late_clk) begin
+            score_part[position][row][b] <= score_rows[position][row][b];
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 32; j++) begin : g_prefix_hold
+    localparam int WIDTH = 3 + $clog2(j + 1);
+
+    always_ff @(posedge late_clk) begin
+      prefix[j][WIDTH-1:0]        <= running[j][WIDTH-1:0];
+      prefix_before[j][WIDTH-1:0] <= prefix[j][WIDTH-1:0];
+    end
+    if (WIDTH < 8) begin : g_zero
+      assign prefix[j][7:WIDTH]        = '0;
+      assign prefix_before[j][7:WIDTH] = '0;
+    end
   end
 
   // ==========================================================================
