@@ -92,75 +92,43 @@ scheme = "reset"
 from   = ["core_rst_n"]
 reason = "asynchronous core reset, synchronized by two flops at the top"
 
-# Each lane reset goes through the top as a plain wire to its partition,
-# whose own sign-off lists the two-flop synchronizer on the lane clock.
+# Each lane reset goes through the top as a plain wire to its partition.
+# The reset scheme wants a flip-flop at the partition pin (run 013).
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["lane_rst_n*"]
 to     = ["u_lane*.lane_rst_n"]
-reason = "asynchronous lane resets, synchronized by two flops on the lane clock inside each partition"
+reason = "asynchronous lane resets, wired to the partition pins; the two-flop synchronizer on the lane clock is inside each partition and listed in its own sign-off"
 
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
-# One feed point a rail in every 40 x 40 um bump cell, on the M9 strap
-# nearest its centre, as the power grid stage lists them in
+# One feed point a rail in every 40 x 40 um bump cell, on the M9 strap in
+# the cell nearest its centre, as the power grid stage lists them in
 # build/gloxinia_brx/power_sources.txt. The notch has none.
 [power]
 sources.VDD = [
-  ["M9", 188.280,  20.000],
-  ["M9", 228.280,  20.000],
-  ["M9", 188.280,  60.000],
-  ["M9", 228.280,  60.000],
-  ["M9", 188.280, 100.000],
-  ["M9", 228.280, 100.000],
-  ["M9", 188.280, 140.000],
-  ["M9", 228.280, 140.000],
-  ["M9",  28.280, 180.000],
-  ["M9",  68.280, 180.000],
-  ["M9", 108.280, 180.000],
-  ["M9", 148.280, 180.000],
-  ["M9", 188.280, 180.000],
-  ["M9", 228.280, 180.000],
-  ["M9",  28.280, 220.000],
-  ["M9",  68.280, 220.000],
-  ["M9", 108.280, 220.000],
-  ["M9", 148.280, 220.000],
-  ["M9", 188.280, 220.000],
-  ["M9", 228.280, 220.000],
-  ["M9",  28.280, 260.000],
-  ["M9",  68.280, 260.000],
-  ["M9", 108.280, 260.000],
-  ["M9", 148.280, 260.000],
-  ["M9", 188.280, 260.000],
-  ["M9", 228.280, 260.000],
+  ["M9", 180.200,  20.000], ["M9", 221.080,  20.000],
+  ["M9", 180.200,  60.000], ["M9", 221.080,  60.000],
+  ["M9", 180.200, 100.000], ["M9", 221.080, 100.000],
+  ["M9", 180.200, 140.000], ["M9", 221.080, 140.000],
+  ["M9",  22.520, 180.000], ["M9",  57.560, 180.000], ["M9",  98.440, 180.000],
+  ["M9", 139.320, 180.000], ["M9", 180.200, 180.000], ["M9", 221.080, 180.000],
+  ["M9",  22.520, 220.000], ["M9",  57.560, 220.000], ["M9",  98.440, 220.000],
+  ["M9", 139.320, 220.000], ["M9", 180.200, 220.000], ["M9", 221.080, 220.000],
+  ["M9",  22.520, 260.000], ["M9",  57.560, 260.000], ["M9",  98.440, 260.000],
+  ["M9", 139.320, 260.000], ["M9", 180.200, 260.000], ["M9", 221.080, 260.000],
 ]
 sources.VSS = [
-  ["M9", 185.080,  20.000],
-  ["M9", 225.080,  20.000],
-  ["M9", 185.080,  60.000],
-  ["M9", 225.080,  60.000],
-  ["M9", 185.080, 100.000],
-  ["M9", 225.080, 100.000],
-  ["M9", 185.080, 140.000],
-  ["M9", 225.080, 140.000],
-  ["M9",  25.080, 180.000],
-  ["M9",  65.080, 180.000],
-  ["M9", 105.080, 180.000],
-  ["M9", 145.080, 180.000],
-  ["M9", 185.080, 180.000],
-  ["M9", 225.080, 180.000],
-  ["M9",  25.080, 220.000],
-  ["M9",  65.080, 220.000],
-  ["M9", 105.080, 220.000],
-  ["M9", 145.080, 220.000],
-  ["M9", 185.080, 220.000],
-  ["M9", 225.080, 220.000],
-  ["M9",  25.080, 260.000],
-  ["M9",  65.080, 260.000],
-  ["M9", 105.080, 260.000],
-  ["M9", 145.080, 260.000],
-  ["M9", 185.080, 260.000],
-  ["M9", 225.080, 260.000],
+  ["M9", 177.280,  20.000], ["M9", 218.160,  20.000],
+  ["M9", 177.280,  60.000], ["M9", 218.160,  60.000],
+  ["M9", 177.280, 100.000], ["M9", 218.160, 100.000],
+  ["M9", 177.280, 140.000], ["M9", 218.160, 140.000],
+  ["M9",  19.600, 180.000], ["M9",  60.480, 180.000], ["M9", 101.360, 180.000],
+  ["M9", 142.240, 180.000], ["M9", 177.280, 180.000], ["M9", 218.160, 180.000],
+  ["M9",  19.600, 220.000], ["M9",  60.480, 220.000], ["M9", 101.360, 220.000],
+  ["M9", 142.240, 220.000], ["M9", 177.280, 220.000], ["M9", 218.160, 220.000],
+  ["M9",  19.600, 260.000], ["M9",  60.480, 260.000], ["M9", 101.360, 260.000],
+  ["M9", 142.240, 260.000], ["M9", 177.280, 260.000], ["M9", 218.160, 260.000],
 ]

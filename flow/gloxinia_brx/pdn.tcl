@@ -83,7 +83,8 @@ check_power_grid -net VSS
 # ============================================================================
 
 # One source a rail in every bump cell of 40 x 40 um, on the M9 strap
-# nearest the cell's centre. Cells that fall on the notch are skipped.
+# nearest the cell's centre among those inside the cell. Cells that fall
+# on the notch are skipped.
 set m9 [[[ord::get_db] getTech] findLayer M9]
 set die [$block getDieArea]
 set sources [open $build_dir/power_sources.txt w]
@@ -97,31 +98,25 @@ foreach net_name {VDD VSS} {
     }
   }
   set points {}
-  for {set y [expr {$bump_pitch_um / 2}]} {$y * $dbu < [$die yMax]} {set y [expr {$y + $bump_pitch_um}]} {
-    unset -nocomplain last_x
-    for {set x [expr {$bump_pitch_um / 2}]} {$x * $dbu < [$die xMax]} {set x [expr {$x + $bump_pitch_um}]} {
+  set pitch [expr {round($bump_pitch_um * $dbu)}]
+  for {set cell_y 0} {$cell_y < [$die yMax]} {incr cell_y $pitch} {
+    set y [expr {$cell_y + $pitch / 2}]
+    for {set cell_x 0} {$cell_x + $pitch / 2 < [$die xMax]} {incr cell_x $pitch} {
+      set x [expr {$cell_x + $pitch / 2}]
       set best ""
       foreach strap $straps {
         lassign $strap strap_x low high
-        if {$y * $dbu < $low || $y * $dbu > $high} {
+        if {$strap_x < $cell_x || $strap_x >= $cell_x + $pitch || $y < $low || $y > $high} {
           continue
         }
-        set distance [expr {abs($strap_x - $x * $dbu)}]
+        set distance [expr {abs($strap_x - $x)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
           set best [list $distance $strap_x]
         }
       }
-      # A strap near a cell edge can serve two cells, so points closer than
-      # one bump pitch along the row are dropped.
-      if {$best eq "" || [lindex $best 0] >= $bump_pitch_um * $dbu / 2} {
-        continue
+      if {$best ne ""} {
+        lappend points [format {["M9", %.3f, %.3f]} [expr {[lindex $best 1] / double($dbu)}] [expr {$y / double($dbu)}]]
       }
-      set point_x [expr {[lindex $best 1] / double($dbu)}]
-      if {[info exists last_x] && $point_x - $last_x < $bump_pitch_um} {
-        continue
-      }
-      set last_x $point_x
-      lappend points [format {["M9", %.3f, %.3f]} $point_x $y]
     }
   }
   puts $sources "sources.$net_name = \[[join $points {, }]\]"

@@ -73,12 +73,15 @@ set edge_pin_tracks     4
 
 # M1 and M2 follow the rows, M5 and M6 are the top's own straps, M7 drops
 # the mesh onto the partitions' M6 pins, and M8 and M9 carry the mesh.
+# M8 and M9 carry no signals, so their straps are as wide as the kit allows
+# (under 2.0 um) at the least spacing for that width (1.0 um), because most
+# of the static drop at the SRAMs was in a sparser M8 and M9 mesh.
 set rail_width_um       0.018
 set m5_strap            {width 0.12  spacing 0.072 pitch 5.4   offset 0.300}
 set m6_strap            {width 0.288 spacing 0.096 pitch 5.4   offset 0.513}
 set m7_strap            {width 0.544 spacing 0.544 pitch 10.8  offset 2.000}
-set m8_strap            {width 1.6   spacing 1.6   pitch 21.6  offset 4.000}
-set m9_strap            {width 1.6   spacing 1.6   pitch 20.0  offset 4.000}
+set m8_strap            {width 1.92  spacing 1.0   pitch 5.84  offset 1.000}
+set m9_strap            {width 1.92  spacing 1.0   pitch 5.84  offset 1.000}
 set max_supply_layer    M9
 
 # Feed points on the M9 straps, one per rail in every 40 x 40 um cell

@@ -36,6 +36,8 @@ off.
 
 The RTL is frozen at commit 476fc1f. From here on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+The one change since (commit 876485b, the correlator's constant register
+bits) gives its reason from the rtl check of runs 012 and 013.
 
 The targets of the requirements are listed below against the measured
 results. Figures at SS include scan flops, clock gates, 5% OCV and the
@@ -86,12 +88,21 @@ What is open, with the rows of `signoff/pending`, from run 013:
   its whole 700 ps bound at both levels, so the bound must also be shared
   out between the levels.
 - Static IR drop at the top is 7.32%. Most of it lies in the M8 and M9
-  mesh. An estimate with M8 and M9 straps 1.92 um wide at a 5.84 um pitch
-  gives about 3.1%, and denser M6 and M7 straps about 2%.
-- The rtl check fails because synthesis removes 736 constant bits of the
-  correlator's `agree_part` register, which the check then leaves free.
+  mesh. The flow now draws M8 and M9 straps 1.92 um wide at a 5.84 um
+  pitch, with feed points moved onto them; a PSM estimate on the run 012
+  placement gives about 3.1% with them, and denser M6 and M7 straps about
+  2%. No run has used the new mesh yet.
+- After run 013 the correlator registers only the bits that can change
+  (RTL change after freeze, commit 876485b), so that the rtl check pairs
+  every register; this passed on a synthesized and floorplanned top but has
+  not been through the back end.
+- The rtl check fails in run 013 because synthesis removes 736 constant
+  bits of the correlator's `agree_part` register, which the check then
+  leaves free.
 - The lane resets pass through the top as wires, and the crossing check's
-  reset scheme wants a flip-flop at the partition pin.
+  reset scheme wants a flip-flop at the partition pin (run 013). They are
+  now listed under the scheme for other crossings, with the partition's
+  own sign-off as the reason; no run has used that entry yet.
 - The 196 lane ports reach their partition pins with no buffer, since the
   top has no rows between them, and 57 pins exceed the 320 ps slew limit.
 - The router leaves 19 violations in the top's blockage beside `u_lane1`.
