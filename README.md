@@ -61,7 +61,7 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Flat timing, both modes, SS and FF | met | setup -178.3 ps (scan_en into `u_lane2`), hold -53.1 ps at FF | 013, `make flat-timing` | open |
 | Channels | at most 12 um | 11.9 um | 006, `make check-floorplan-top` | met |
 | Utilization | 58% partition, 52% top | 62.0% routed, 50.2% routed | 007, 013 | open |
-| SLVT share | at most 32% | 5.3% partition, 2.9% top at placement | 007, 013 | met |
+| SLVT share | at most 32% | 5.3% partition, 3.1% top, 4.6% flat (sign-off netlists) | 007, 013, `make slvt-share` | met |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bench of 476fc1f | met |
 | Line and branch coverage | 90% | 99.50% and 97.95% | bench of 28b35bb | met, in CI |
 | Static IR drop | 2% top, 1% partition | 0.30% partition; top 7.32% VDD, 6.15% VSS at a replay SRAM | 007, 013 | open at the top |
