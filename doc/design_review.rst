@@ -340,7 +340,10 @@ with their fix and the run that covers each.
      - low
      - The check starts after the first edge of the port's reset. The
        four-state check still reads only the outputs and does not fail on
-       an error in the simulator's log.
+       an error in the simulator's log. Its Yosys elaboration defines
+       ``SYNTHESIS``, so the RTL's assertions are not in that simulation
+       at all (the elaborated netlist of ``make four-state`` holds no
+       assertion); they run in the Verilator bench.
      - ``make four-state``; ``smoke`` and ``mac_port`` with
        ``+verilator+rand+reset+2`` over eight seeds
    * - 27

@@ -50,15 +50,29 @@ all sinks is 67.0 ps at SS, where run 013's sign-off outputs gave 195.7
 ps flat.
 
 Global routing stopped on its first try after 50 iterations with 21
-overflowing gcells (18 on M6), all beside the replay SRAMs' access
-channels and the gap between the tap store and the replay row
-(GRT-0116). Two probes on the tree database showed where the demand
-comes from. Opening M7 over every partition and strip lowered the
-overflow after three iterations only from 514 to 476, and removing every
-M5 to M7 strap over the SRAM corner lowered it to 411 while M7's share
-rose. Neither the M7 strips nor the SRAM straps alone cause it, so the
-stage now counts the overflow from the router's report and passes up to
-40 gcells, leaving them to detailed routing.
+overflowing gcells (GRT-0116). An earlier version of this record placed
+them all beside the replay SRAMs' access channels; the router's
+congestion report (``congestion.rpt`` of the stage) places them as
+follows:
+
+* 16 gcells at x 176.7 to 180.1 um, y 100.9 to 114.0 um: the notch gap
+  west of ``u_lane3`` and the first gcells inside its obstruction, where
+  the horizontal capacity is 0. ``u_lane3``'s 52 lane pins lie at y 95.0
+  to 104.8 on that edge, with their port buffers in the gap's fence, and
+  the nets in overflow are core nets such as ``cfg_amp`` bits that also
+  reach ``u_lane2``'s 331 core pins in the channel under ``u_lane3``.
+* 2 gcells at x 173.9 to 174.4 um, y 244.0 um: ``u_lane1``'s east strip,
+  beside the first replay SRAM's access channel (a replay write word).
+* 3 gcells at x 254.2 to 255.9 um, y 172.1 to 175.0 um: the north-east
+  corner of ``u_lane3``.
+
+Two probes on the tree database showed where the demand comes from.
+Opening M7 over every partition and strip lowered the overflow after
+three iterations only from 514 to 476, and removing every M5 to M7 strap
+over the SRAM corner lowered it to 411 while M7's share rose. Neither the
+M7 strips nor the SRAM straps alone cause it, so the stage now counts the
+overflow from the router's report and passes up to 40 gcells, leaving
+them to detailed routing.
 
 After global routing, before its repair, setup fell to -210.5 ps on 367
 ends. The worst path runs from the correlator's ``hits`` registers through

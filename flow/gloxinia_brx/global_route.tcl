@@ -52,10 +52,10 @@ if {[llength $chained]} {
 # ----------------------------------------------------------------------------
 
 # Run 014 ended its 50 iterations with 21 overflowing gcells (18 on M6),
-# all beside the replay SRAMs' access channels, and the router stopped
-# (GRT-0116). Detailed routing is left to resolve that many, so the
-# overflow is counted from the congestion report and the stage fails only
-# above this limit.
+# 16 of them at u_lane3's west edge beside its lane pins, and the router
+# stopped (GRT-0116). Detailed routing is left to resolve that many, so
+# the overflow is counted from the congestion report and the stage fails
+# only above this limit.
 set route_overflow_limit 40
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_global_routing_layer_adjustment M7 $route_adjustment_m7
@@ -98,6 +98,16 @@ foreach inst [$block getInsts] {
 
 # Buffer removal, pin swaps and cloning would reconnect loads onto those
 # held nets (ODB-0373), so setup repair only sizes and buffers here.
+#
+# Every repair reroutes its nets at once, and the router runs its
+# congestion iterations again on each reroute while overflow is left. In
+# run 014 repair_design had not finished its first 10% of drivers after 35
+# minutes, each new repeater waiting on a maze reroute (FastRouteCore::run
+# under RepairDesign::makeRepeater). The reroutes of repair get
+# $repair_route_iterations iterations; the overflow is counted again in the
+# report written at the end of incremental routing.
+set repair_route_iterations 2
+grt::set_congestion_iterations $repair_route_iterations
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10 \
@@ -105,6 +115,17 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+
+set overflow 0
+if {[file exists $build_dir/congestion_repair.rpt]} {
+  set handle [open $build_dir/congestion_repair.rpt]
+  set overflow [llength [regexp -all -inline -line {^violation type} [read $handle]]]
+  close $handle
+}
+puts "global_route: $overflow overflowing gcells left after repair"
+if {$overflow > $route_overflow_limit} {
+  error "global_route: $overflow overflowing gcells after repair, more than $route_overflow_limit"
+}
 
 foreach net $adder_nets {
   $net setDoNotTouch 0

@@ -108,8 +108,9 @@ What is open, with the rows of `signoff/pending`:
 - Flat timing and core_clk skew are measured only as estimates on run 014.
 - The lane resets' crossing entry (scheme "other") has not yet been read
   against a routed run.
-- The four-state simulation reads only the outputs and would not fail on
-  an assertion message in the simulator's log (design review case 26).
+- The four-state simulation reads only the outputs, and its elaboration
+  defines `SYNTHESIS`, so the RTL's assertions are not in it; they run in
+  the Verilator bench (design review case 26).
 - Mutants 90, 93 and 108 survive; none shows at a port (specification,
   section 13.1).
 - `signoff run --release` and release 1.0 wait for a top that signs off.
