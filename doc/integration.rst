@@ -23,17 +23,17 @@ one per 40 x 40 um.
 The block's database is a rectangle with the notch blocked for placement
 and on every metal layer. The notch is two partitions and one channel wide
 and high (2 x 81.648 um + 12 um = 175.3 um), rounded down to the 0.054 um
-site in x and the 0.27 um row in y. The outline of the run 014 floorplan is
+site in x and the 0.27 um row in y. The outline of the run 016 floorplan is
 given below. Coordinates are in um from the block origin, which is the
 lower-left corner of the bounding box and of the notch.
 
 ==============  ==================  ===================
 Shape           Size (um)           Lower-left (um)
 ==============  ==================  ===================
-Bounding box    259.146 x 294.030   0, 0
+Bounding box    261.306 x 292.950   0, 0
 Notch           175.284 x 175.500   0, 0
-East arm        83.862 x 175.500    175.284, 0
-North arm       259.146 x 118.530   0, 175.500
+East arm        86.022 x 175.500    175.284, 0
+North arm       261.306 x 117.450   0, 175.500
 ==============  ==================  ===================
 
 LEF cannot give a macro an L-shaped SIZE. The ASAP7 technology LEF leaves
@@ -720,16 +720,17 @@ which cross their M6 supply pins, so the chip connects to M9 only.
 
 The M8 and M9 straps are 1.92 um wide at a 5.84 um pitch, and the bump
 cells are aligned on the replay SRAM row, so that two columns of points
-stand over it. The feed points of run 014 are listed below, as the power
-grid stage writes them and the sign-off reads them as its sources, 28 a
-rail. Coordinates are in um from the block origin of section 2.1.
+stand over it. The feed points of run 016 are listed below, as the power
+grid stage writes them and the sign-off reads them as its sources, 28 for
+VDD and 33 for VSS. Coordinates are in um from the block origin of section
+2.1.
 
 ========================  ============================================  ============================================
 y (um)                    VDD x (um)                                    VSS x (um)
 ========================  ============================================  ============================================
-2.496, 42.496, 82.496,    197.720, 238.600                              194.800, 235.680
+2.496, 42.496, 82.496,    197.720, 238.600                              177.280, 194.800, 235.680
 122.496, 162.496
-202.496, 242.496,         34.200, 75.080, 115.960, 156.840, 197.720,    37.120, 78.000, 118.880, 153.920, 194.800,
+202.496, 242.496,         40.040, 75.080, 115.960, 156.840, 197.720,    37.120, 78.000, 118.880, 159.760, 194.800,
 282.496                   238.600                                       235.680
 ========================  ============================================  ============================================
 

@@ -92,13 +92,17 @@ scheme = "reset"
 from   = ["core_rst_n"]
 reason = "asynchronous core reset, synchronized by two flops at the top"
 
-# Each lane reset goes through the top as a plain wire to its partition.
-# The reset scheme wants a flip-flop at the partition pin (run 013).
+# Each lane reset goes through the top to its partition through one port
+# buffer and no flip-flop. The clock tree database of run 014 has only
+# lane_rst_nK, a BUFx4 in the fenced rows and u_laneK/lane_rst_n on these
+# nets, and no later stage adds a flip-flop; no routed database of the top
+# has been read for it yet. The reset scheme wants a flip-flop at the
+# partition pin (run 013).
 [[crossing]]
 scheme = "other"
 from   = ["lane_rst_n*"]
 to     = ["u_lane*.lane_rst_n"]
-reason = "asynchronous lane resets, wired to the partition pins; the two-flop synchronizer on the lane clock is inside each partition and listed in its own sign-off"
+reason = "asynchronous lane resets, each buffered once at its port and wired to its partition pin with no top flip-flop; the two-flop synchronizer on the lane clock is inside each partition and listed in its own sign-off"
 
 # ----------------------------------------------------------------------------
 # Power
@@ -106,8 +110,9 @@ reason = "asynchronous lane resets, wired to the partition pins; the two-flop sy
 
 # One feed point a rail in every 40 x 40 um bump cell, on the M9 strap in
 # the cell nearest its centre, as the power grid stage lists them in
-# build/gloxinia_brx/power_sources.txt. The cells are aligned on the replay
-# SRAM row, so that two columns of points stand over it. The notch has none.
+# build/gloxinia_brx/power_sources.txt (copied from run 016's grid). The
+# cells are aligned on the replay SRAM row, so that two columns of points
+# stand over it. The notch has none.
 [power]
 sources.VDD = [
   ["M9", 197.720,   2.496], ["M9", 238.600,   2.496],
@@ -115,29 +120,32 @@ sources.VDD = [
   ["M9", 197.720,  82.496], ["M9", 238.600,  82.496],
   ["M9", 197.720, 122.496], ["M9", 238.600, 122.496],
   ["M9", 197.720, 162.496], ["M9", 238.600, 162.496],
-  ["M9",  34.200, 202.496], ["M9",  75.080, 202.496],
+  ["M9",  40.040, 202.496], ["M9",  75.080, 202.496],
   ["M9", 115.960, 202.496], ["M9", 156.840, 202.496],
   ["M9", 197.720, 202.496], ["M9", 238.600, 202.496],
-  ["M9",  34.200, 242.496], ["M9",  75.080, 242.496],
+  ["M9",  40.040, 242.496], ["M9",  75.080, 242.496],
   ["M9", 115.960, 242.496], ["M9", 156.840, 242.496],
   ["M9", 197.720, 242.496], ["M9", 238.600, 242.496],
-  ["M9",  34.200, 282.496], ["M9",  75.080, 282.496],
+  ["M9",  40.040, 282.496], ["M9",  75.080, 282.496],
   ["M9", 115.960, 282.496], ["M9", 156.840, 282.496],
   ["M9", 197.720, 282.496], ["M9", 238.600, 282.496]
 ]
 sources.VSS = [
-  ["M9", 194.800,   2.496], ["M9", 235.680,   2.496],
+  ["M9", 177.280,   2.496], ["M9", 194.800,   2.496],
+  ["M9", 235.680,   2.496], ["M9", 177.280,  42.496],
   ["M9", 194.800,  42.496], ["M9", 235.680,  42.496],
-  ["M9", 194.800,  82.496], ["M9", 235.680,  82.496],
+  ["M9", 177.280,  82.496], ["M9", 194.800,  82.496],
+  ["M9", 235.680,  82.496], ["M9", 177.280, 122.496],
   ["M9", 194.800, 122.496], ["M9", 235.680, 122.496],
-  ["M9", 194.800, 162.496], ["M9", 235.680, 162.496],
-  ["M9",  37.120, 202.496], ["M9",  78.000, 202.496],
-  ["M9", 118.880, 202.496], ["M9", 153.920, 202.496],
-  ["M9", 194.800, 202.496], ["M9", 235.680, 202.496],
-  ["M9",  37.120, 242.496], ["M9",  78.000, 242.496],
-  ["M9", 118.880, 242.496], ["M9", 153.920, 242.496],
-  ["M9", 194.800, 242.496], ["M9", 235.680, 242.496],
-  ["M9",  37.120, 282.496], ["M9",  78.000, 282.496],
-  ["M9", 118.880, 282.496], ["M9", 153.920, 282.496],
-  ["M9", 194.800, 282.496], ["M9", 235.680, 282.496]
+  ["M9", 177.280, 162.496], ["M9", 194.800, 162.496],
+  ["M9", 235.680, 162.496], ["M9",  37.120, 202.496],
+  ["M9",  78.000, 202.496], ["M9", 118.880, 202.496],
+  ["M9", 159.760, 202.496], ["M9", 194.800, 202.496],
+  ["M9", 235.680, 202.496], ["M9",  37.120, 242.496],
+  ["M9",  78.000, 242.496], ["M9", 118.880, 242.496],
+  ["M9", 159.760, 242.496], ["M9", 194.800, 242.496],
+  ["M9", 235.680, 242.496], ["M9",  37.120, 282.496],
+  ["M9",  78.000, 282.496], ["M9", 118.880, 282.496],
+  ["M9", 159.760, 282.496], ["M9", 194.800, 282.496],
+  ["M9", 235.680, 282.496]
 ]

@@ -143,12 +143,16 @@ foreach key [dict keys $pad_driver] {
   dict set pads $key {}
 }
 
+# A stage stands beside the cell that feeds the driver, never at the
+# driver. The partition drivers fill the core_clk_lane<K> fences, and in
+# run 015 every stage put at u_lane2's driver pushed a cell 94 um out of
+# its fence, the only rows in the channel.
 proc add_pad {key} {
   global block branch_master pad_driver pads pad_count
   incr pad_count
   set driver [dict get $pad_driver $key]
   set input  [[$driver findITerm A] getNet]
-  lassign [$driver getLocation] x y
+  lassign [[[$input getFirstOutput] getInst] getLocation] x y
   set pad    [odb::dbInst_create $block $branch_master clkbuf_pad_${key}_$pad_count]
   set output [odb::dbNet_create $block clknet_pad_${key}_$pad_count]
   $output setSigType CLOCK
@@ -175,19 +179,31 @@ proc remove_pad {key} {
   dict set pads $key [lrange [dict get $pads $key] 0 end-1]
 }
 
-# Delay of one stage in front of a driver at a corner, read across the
-# stages already there, or across the driver before the first one
+# Delay of one stage in front of a driver at a corner. Stages stand
+# together upstream, so the last one drives the wire to the driver and is
+# left out once there are two. A single stage, or the driver before the
+# first, gives a longer delay, and the next pass takes up the rest.
 proc stage_delay {key corner} {
   global pad_driver pads
   set driver [dict get $pad_driver $key]
   set stages [dict get $pads $key]
-  set output [clock_arrival [get_pins [$driver getName]/Y] core_clk $corner]
-  set input  [clock_arrival [get_pins [$driver getName]/A] core_clk $corner]
-  if {[llength $stages]} {
-    set output $input
-    set input [clock_arrival [get_pins [[lindex $stages 0] getName]/A] core_clk $corner]
+  set count  [llength $stages]
+  if {$count == 0} {
+    set first $driver
+    set last  $driver
+    set pin   Y
+  } elseif {$count == 1} {
+    set first [lindex $stages 0]
+    set last  $first
+    set pin   Y
+  } else {
+    set first [lindex $stages 0]
+    set last  [lindex $stages end]
+    set pin   A
   }
-  return [expr {($output - $input) / max(1, [llength $stages])}]
+  set output [clock_arrival [get_pins [$last getName]/$pin] core_clk $corner]
+  set input  [clock_arrival [get_pins [$first getName]/A] core_clk $corner]
+  return [expr {($output - $input) / max(1, $count - 1)}]
 }
 
 proc change_stages {key change} {
@@ -199,13 +215,46 @@ proc change_stages {key change} {
   }
 }
 
-# Each partition's mean register arrival is matched to the top registers'
-# mean. The trunk takes as many stages as the latest partition needs to be
-# within half a stage. Each partition then takes the stage count with the
-# smallest error at its worse corner, since the wire share of a branch
-# makes it scale differently from the register tree between SS and FF.
-for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
-  set arrivals [flat_arrivals]
+# ----------------------------------------------------------------------------
+# Driver reach
+# ----------------------------------------------------------------------------
+
+# The partition latency table holds for a driver beside the pin. A driver
+# that legalization moved away leaves a long pin wire whose delay and slew
+# the balance would chase, so the stage stops instead.
+set clock_driver_reach_um 5.0
+
+proc check_driver_reach {} {
+  global branch_driver partition_clock_pin block dbu clock_driver_reach_um
+  dict for {partition driver} $branch_driver {
+    lassign [[[$block findInst $partition] findITerm $partition_clock_pin] getAvgXY] found pin_x pin_y
+    lassign [[$driver findITerm Y] getAvgXY] found x y
+    set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$reach > $clock_driver_reach_um} {
+      error [format "cts: %s stands %.1f um from %s/%s after legalization" \
+        [$driver getName] $reach $partition $partition_clock_pin]
+    }
+  }
+}
+
+# A cell that a driver displaces from u_lane2's fence must leave the
+# channel, whose only rows are the fence's, so legalization here searches
+# as far as the placement stage does.
+proc legalize_branches {} {
+  detailed_placement -max_displacement {2000 500}
+  check_driver_reach
+}
+
+# ----------------------------------------------------------------------------
+# Balance passes
+# ----------------------------------------------------------------------------
+
+# Every pass measures a legal database. Run 015 decided its first pass on
+# cells that legalization then moved by up to 94 um.
+legalize_branches
+
+proc partition_errors {arrivals} {
+  global branch_driver corners
   set errors [dict create]
   foreach partition [dict keys $branch_driver] {
     foreach corner $corners {
@@ -214,23 +263,50 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
       dict lappend errors $partition [expr {$target - $flat_mean}]
     }
   }
+  return $errors
+}
 
-  set late 0.0
+# The trunk is settled first and never revisited. It takes the stage count
+# that brings the latest partition within half a stage of the top
+# registers' mean at its worse corner, and may give stages back. Trunk
+# stages move the registers only, so the partitions' errors hold still
+# while it settles. Run 015 moved the trunk and the branches in turn, and
+# each trunk step reopened every branch.
+set trunk_step 0
+for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+  set errors [partition_errors [flat_arrivals]]
+  set late ""
   dict for {partition values} $errors {
     foreach error $values corner $corners {
-      set late [expr {max($late, -$error / [stage_delay trunk $corner])}]
+      set stages [expr {-$error / [stage_delay trunk $corner]}]
+      if {$late eq "" || $stages > $late} {
+        set late $stages
+      }
     }
   }
   set existing [llength [dict get $pads trunk]]
-  set trunk_change [expr {min(max(int(ceil($late - 0.5)), -$existing), $clock_balance_max_pads - $existing)}]
-  if {$trunk_change} {
-    puts [format "cts: balance pass %d, partitions up to %.1f trunk stages late, %+d on the trunk" \
-      $pass $late $trunk_change]
-    change_stages trunk $trunk_change
-    detailed_placement
-    continue
-  }
+  set change [expr {min(max(int(round($late)), -$existing), $clock_balance_max_pads - $existing)}]
 
+  # A step back after a step forward only trades one half stage for the
+  # other, so the trunk stops there.
+  if {$change == 0 || $change * $trunk_step < 0} {
+    puts [format "cts: balance pass %d, partitions up to %.1f trunk stages late, trunk kept at %d" \
+      $pass $late $existing]
+    break
+  }
+  puts [format "cts: balance pass %d, partitions up to %.1f trunk stages late, %+d on the trunk" \
+    $pass $late $change]
+  change_stages trunk $change
+  set trunk_step $change
+  legalize_branches
+}
+
+# Each partition then takes the stage count with the smallest error at its
+# worse corner, since the wire share of a branch makes it scale
+# differently from the register tree between SS and FF. Branch stages
+# touch no other sink.
+for {incr pass} {$pass <= 2 * $clock_balance_passes} {incr pass} {
+  set errors [partition_errors [flat_arrivals]]
   set changed 0
   dict for {partition values} $errors {
     set existing [llength [dict get $pads $partition]]
@@ -253,10 +329,13 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
       set changed 1
     }
   }
-  detailed_placement
   if {!$changed} {
     break
   }
+  legalize_branches
+}
+if {$changed} {
+  error "cts: partition branches still changing after pass [expr {$pass - 1}]"
 }
 
 foreach key [dict keys $pads] {

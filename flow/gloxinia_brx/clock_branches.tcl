@@ -38,6 +38,70 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Moves a cell along its row to the nearest site that no fixed cell
+# covers. The clock fences hold taps and endcaps of their own.
+proc clear_of_fixed {inst} {
+  global block
+  set box   [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set spans {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      lappend spans [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] != [$box yMin] || [$row_box xMin] > [$box xMin] || [$row_box xMax] < [$box xMax]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    for {set x [$row_box xMin]} {$x + $width <= [$row_box xMax]} {incr x $site} {
+      set free 1
+      foreach span $spans {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free && ($best eq "" || abs($x - [$box xMin]) < abs($best - [$box xMin]))} {
+        set best $x
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no free site for [$inst getName] in its row"
+  }
+  $inst setLocation $best [$box yMin]
+}
+
+# Clock fence blockages
+#
+# The placement stage blocks every fence. The clock fences open here for
+# the partition drivers.
+set lifted 0
+foreach region [$block getRegions] {
+  if {![string match core_clk_lane* [$region getName]]} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    foreach blockage [$block getBlockages] {
+      set bbox [$blockage getBBox]
+      if {[$bbox xMin] >= [$box xMin] && [$bbox yMin] >= [$box yMin]
+          && [$bbox xMax] <= [$box xMax] && [$bbox yMax] <= [$box yMax]} {
+        odb::dbBlockage_destroy $blockage
+        incr lifted
+      }
+    }
+  }
+}
+puts "cts: $lifted clock fence blockages lifted"
+
 # New buffer from a net, returning its output net
 proc branch_buffer {master name input x y} {
   global block branch_cells
@@ -80,6 +144,26 @@ foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getNam
   lassign [$iterm getAvgXY] found pin_x pin_y
   set driver [odb::dbInst_create $block $driver_master clkbuf_${partition}_$partition_clock_pin]
   place_near $driver $pin_x $pin_y
+
+  # The driver is held where it stands, and legalization moves the cells
+  # under it. The placement stage filled u_lane2's fence with long-wire
+  # buffers in run 015 (13 cells in its 4 rows of 60 sites), and the
+  # driver, placed like them, was the cell pushed 94 um out.
+  clear_of_fixed $driver
+  $driver setPlacementStatus FIRM
+  set box [$driver getBBox]
+  set displaced {}
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {$inst ne $driver && [$inst getPlacementStatus] eq "PLACED"
+        && [$other xMin] < [$box xMax] && [$other xMax] > [$box xMin]
+        && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+      lappend displaced [$inst getName]
+    }
+  }
+  if {[llength $displaced]} {
+    puts "cts: [$driver getName] displaces [join $displaced {, }]"
+  }
   set driver_x [expr {[[$driver getBBox] xMin] + [$driver_master getWidth] / 2}]
   set driver_y [expr {[[$driver getBBox] yMin] + [$driver_master getHeight] / 2}]
 

@@ -149,6 +149,27 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] SRAM and [llength $partition_pins] partition clock pins taken off the tree"
 
+# Registers below the top of u_lane3 lie outside the band and the corner.
+# Run 015's placement left u_correlator.hits[4] in the notch gap, 70 um
+# south of the corner, which stretched the tree builder's sink region
+# from 86 to 137 um high. The upper tree then stood on the band's south
+# edge, and 111 registers came at 680 to 726 ps at SS against a median of
+# 600 ps. Such registers are hung on the built tree like the SRAM pins.
+set stray_floor [[[$block findInst u_lane3] getBBox] yMax]
+set stray_registers 0
+foreach iterm [$trunk_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {$y < $stray_floor} {
+    lappend sram_pins [list $iterm $trunk_net]
+    $iterm disconnect
+    incr stray_registers
+  }
+}
+puts "cts: $stray_registers registers outside the band and corner taken off the tree"
+
 # ----------------------------------------------------------------------------
 # Register tree
 # ----------------------------------------------------------------------------

@@ -154,7 +154,7 @@ set notch_height [snap_down [expr {2 * $lane_height + $channel_um}] $row_height]
 set pitch        $m5_pitch_um
 set lane_low     [on_grid [expr {$notch_height + $notch_gap_um}] $pitch 0]
 set lane_top     [expr {$lane_low + $lane_height}]
-set east_x       [on_grid [expr {$notch_width + $notch_gap_um}] $pitch 0]
+set east_x       [on_grid [expr {$notch_width + $east_gap_um}] $pitch 0]
 set die_width    [snap [expr {$east_x + $lane_width}] $site_width]
 
 # ----------------------------------------------------------------------------

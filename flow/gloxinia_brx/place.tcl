@@ -193,6 +193,67 @@ foreach inst $lane_buffers {
 }
 puts "place: [llength $lane_buffers] lane port buffers inserted"
 
+# Fence blockages
+#
+# The exclusive regions keep no other cell out in legalization. In run 015
+# repair buffers filled u_lane2's clock fence, the only rows in the
+# channel, and a correlator register was legalized into the gap's lane
+# fence. Once the lane buffers stand in their fences, every fence row is
+# blocked for placement where no fixed cell stands, since a blockage over
+# a fixed cell fails the row check (DPL-0004). The clock tree stage lifts
+# the clock fences' blockages for its drivers.
+set fence_blockages 0
+foreach region [$block getRegions] {
+  if {![regexp {^(lane_buffers|core_clk_lane)} [$region getName]]} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin]
+          && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+        lappend cells $cell
+      }
+    }
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] < [$box yMin] || [$row_box yMax] > [$box yMax]} {
+        continue
+      }
+      set x0 [expr {max([$row_box xMin], [$box xMin])}]
+      set x1 [expr {min([$row_box xMax], [$box xMax])}]
+      if {$x0 >= $x1} {
+        continue
+      }
+      set used {}
+      foreach cell $cells {
+        if {[$cell yMin] < [$row_box yMax] && [$cell yMax] > [$row_box yMin]
+            && [$cell xMin] < $x1 && [$cell xMax] > $x0} {
+          lappend used [list [$cell xMin] [$cell xMax]]
+        }
+      }
+      set x $x0
+      foreach span [lsort -integer -index 0 $used] {
+        lassign $span used_x0 used_x1
+        if {$used_x0 > $x} {
+          odb::dbBlockage_create $block $x [$row_box yMin] $used_x0 [$row_box yMax]
+          incr fence_blockages
+        }
+        set x [expr {max($x, $used_x1)}]
+      }
+      if {$x < $x1} {
+        odb::dbBlockage_create $block $x [$row_box yMin] $x1 [$row_box yMax]
+        incr fence_blockages
+      }
+    }
+  }
+}
+puts "place: $fence_blockages free fence spans blocked for placement"
+
 # ----------------------------------------------------------------------------
 # Electrical and timing repair
 # ----------------------------------------------------------------------------

@@ -22,6 +22,13 @@ set channel_um          12.00
 # leave the top pins and jog to the partition pins on M4 and M5.
 set notch_gap_um        2.16
 
+# The gap west of u_lane2 and u_lane3 is wider. u_lane2's 331 core pins
+# face the channel under u_lane3, and in run 014 the wires that reach them
+# past u_lane3's lane pins and the port buffers there left 16 of the 21
+# overflowing gcells of global routing at u_lane3's west edge. Twice the
+# gap doubles the vertical tracks beside those pins.
+set east_gap_um         4.32
+
 # Rows start one endcap row inside the die on every outer edge.
 set core_margin_um      1.08
 
