@@ -65,7 +65,8 @@ in order along its edge. The offset is the centre of the pin from the block
 origin, along x on the north edge and along y on the east edge. The table is
 generated from the placed top by ``flow/handoff/phy_views.tcl``
 (``make pin-order-table``), and ``make check-pin-order`` compares it with
-the database. The table below is from the placement of run 014.
+the database. The table below is from the placement of run 014, and the
+check passes on run 016's placement, whose notch is the same.
 
 .. pin order table begin, written by flow/handoff/phy_views.tcl
 
@@ -801,10 +802,13 @@ Item                          Figure                                            
                               against 600 ps
 ============================  ==========================================================  =====
 
-The top's run 014 carries the fixes for these items: the correlator's
-changing bits only, the registered MAC inputs, the lane port buffers, the
-new ``core_clk`` branches, the denser grid and its feed points (section
-7.1), the ``scan_en`` constraints of section 3.3 and the ECO's repairs in
-both modes. It has been taken through global routing, with a tree-stage
-setup of +0.2 ps and hold of +6.1 ps at FF, and is not yet detail routed
-or signed off, so the figures above are still run 013's.
+The top's runs 014 to 016 carry the fixes for these items: the
+correlator's changing bits only, the registered MAC inputs, the lane port
+buffers, the new ``core_clk`` branches, the denser grid and its feed points
+(section 7.1), the ``scan_en`` constraints of section 3.3, the ECO's
+repairs in both modes, and from run 016 the 4.32 um gap west of
+``u_lane2`` and ``u_lane3`` with blocked fences. Run 016 has a tree-stage
+setup of -0.2 ps and hold of +5.4 ps at FF and global routing without
+overflow, but the repair after global routing failed to legalize two
+buffers, so no top on these changes is detail routed or signed off, and
+the figures above are still run 013's.

@@ -79,6 +79,16 @@ ends. The worst path runs from the correlator's ``hits`` registers through
 an AND4x1 that drives 17 fF with a 278 ps slew, where the routed wires
 are longer than placement estimated.
 
+The global route stage was run twice more on the tree database, at 8
+and then 14 threads. Both ended global routing as the first did (21
+overflowing gcells, 68 and 72 minutes), and in both repair_design printed
+no progress in 35 and 55 minutes before the run was stopped. A stack
+sample showed every new repeater waiting on a maze reroute of the
+incremental global route (``FastRouteCore::mazeRouteMSMD`` under
+``RepairDesign::makeRepeater``). Holding those reroutes to two congestion
+iterations did not help while the overflow remained, so the overflow
+itself was taken on in runs 015 and 016.
+
 What was not run: the repair after global routing had not ended when the
 run was stopped, and detailed routing, the ECO, the final stage and the
 whole sign-off of this top are still to come. No figure above is a

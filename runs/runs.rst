@@ -30,6 +30,7 @@ Run  Level and change            Stage         WNS       TNS       Hold       Ov
 014  brx_lane outline, scan_en  sign-off      +10.1     0         +4.3       0             0             3,567.8       27,411      56.8
 014  top, closure changes       global route  -210.5    -14.0     -3.7       21            -             6,449.9       44,433      50.0
 015  top, gap 4.32 um east      global route  +0.6      0         +8.9       0             -             6,680.2       47,322      51.9
+016  top, fences, balance       global route  -269.9    -18.3     -13.7      0             -             6,466.9       44,476      50.2
 ===  ==========================  ============  ========  ========  =========  ============  ============  ============  ==========  =====
 
 Slacks are with ideal clocks at placement, and the top's WNS is on
@@ -45,7 +46,9 @@ Run 007 routed with no overflow and no router violation, and its figures
 are the sign-off command's. Run 014's top figures are on global-route
 wires before that stage's repair, which had not ended when the run was
 stopped. Run 015 was stopped after the global router's overflow count,
-and its slacks are the clock tree stage's. Run 009 stopped in global routing. Run 010
+and its slacks are the clock tree stage's. Run 016's slacks are on
+global-route wires before that stage's repair, which failed at
+legalization. Run 009 stopped in global routing. Run 010
 closed global routing and stopped 20% into the first detailed routing
 iteration on SRAM pin access (DRT-0255), so it has no violation count. Run
 011 was stopped in the second detailed routing iteration, and its count is

@@ -197,7 +197,7 @@ if {$step ne "route"} {
     }
   }
   if {[llength $changed]} {
-    detailed_placement
+    detailed_placement -max_displacement {5000 1100}
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED

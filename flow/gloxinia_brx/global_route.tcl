@@ -101,11 +101,13 @@ foreach inst [$block getInsts] {
 #
 # Every repair reroutes its nets at once, and the router runs its
 # congestion iterations again on each reroute while overflow is left. In
-# run 014 repair_design had not finished its first 10% of drivers after 35
-# minutes, each new repeater waiting on a maze reroute (FastRouteCore::run
-# under RepairDesign::makeRepeater). The reroutes of repair get
-# $repair_route_iterations iterations; the overflow is counted again in the
-# report written at the end of incremental routing.
+# run 014, with 21 overflowing gcells, repair_design showed no progress in
+# 55 minutes, each new repeater waiting on a maze reroute
+# (FastRouteCore::run under RepairDesign::makeRepeater), even with the
+# reroutes held to $repair_route_iterations iterations. Run 016 had no
+# overflow, and its repair reached legalization within ten minutes. The
+# overflow is counted again in the report written at the end of
+# incremental routing.
 set repair_route_iterations 2
 grt::set_congestion_iterations $repair_route_iterations
 global_route -start_incremental
@@ -113,7 +115,16 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
-detailed_placement
+
+# The fences' free sites are blocked, so a repair buffer that repair puts
+# on a long wire over the notch or a channel has to reach the band or the
+# corner. Two such buffers found no site within 2,000 sites and 500 rows
+# in run 016 (DPL-0036), so the window covers the die. A failure keeps its
+# database for a look at the cells that DPL-0034 names.
+if {[catch {detailed_placement -max_displacement {5000 1100}} message]} {
+  write_db $build_dir/global_route_failed.odb
+  error $message
+}
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 
 set overflow 0

@@ -20,14 +20,21 @@ against the goal of 6,700), 56.8% utilization, setup +10.1 ps and hold
 +14.0 ps in func and +4.3 ps in shift, with the RTL of commit a363702 and
 the flow of commit 8ff7337. Its views now carry the partition's own wires.
 
-The top `gloxinia_brx` is being rebuilt as run 014 on the closure changes
-below. It has been taken through placement, the clock tree and global
-routing (flow of commit fdff119), where 21 gcells overflow beside the
-replay SRAMs and setup reads -210.5 ps on the global-route wires before
-repair; it has not been detail routed or signed off (runs/014_top_closure.rst). The last whole sign-off of the top is run 013's, which gave SIGNOFF
-FAIL with 23 checks passed. The block as a whole is not signed off.
+The top `gloxinia_brx` is being rebuilt on the closure changes below and
+is not signed off. Run 014 reached global routing, where 21 gcells
+overflowed at `u_lane3`'s west edge and the repair on global-route wires
+made no progress in 55 minutes. Run 015 widened the gap west of `u_lane2`
+and `u_lane3` to 4.32 um and routed it without overflow, and run 016 added
+blocked fences and a clock balance that settles (68.2 ps over all
+`core_clk` sinks at SS, insertion 478.2 ps). Run 016's global routing has
+no overflow, but its repair failed to legalize two buffers, so no top has
+been detail routed on these changes (runs/014_top_closure.rst,
+runs/015_top_gap_probe.rst, runs/016_top_fences.rst, flow of commit
+cdcd037 and later). The last whole sign-off of the top is run 013's, which
+gave SIGNOFF FAIL with 23 checks passed. The block as a whole is not
+signed off.
 
-Changes in run 014 of the top, each at the cause that a run 013 report
+Changes in runs 014 to 016 of the top, each at the cause that a report
 showed:
 
 - The MAC inputs are registered at the port, with `mac_ready` a
@@ -48,8 +55,11 @@ showed:
   1.48% (VDD) and 1.56% (VSS), against 7.32% and 6.15% at its sign-off.
 - The ECO repairs slew on extracted wires, then hold in func and in shift
   in sessions of their own.
+- The gap west of `u_lane2` and `u_lane3` is 4.32 um, the free sites of
+  the fences are blocked for placement, and the clock balance settles the
+  trunk before the branches (runs 015 and 016).
 
-![Top level of run 014 after the clock tree: partitions, channel and notch-gap buffers, SRAM corner and band](runs/014_top_cts.png)
+![Top level of run 016 after the clock tree: partitions, channel and gap buffers, SRAM corner and band](runs/016_top_cts.png)
 
 The RTL was frozen at commit 476fc1f. The changes since, each with its
 reason in its commit, are the correlator's constant register bits
@@ -70,17 +80,17 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Top cells | about 15,000, corrected to about 38,000 from the top's synthesis | 37,640 synthesized (partitions and SRAMs left out), 44,434 after the tree | 014 | met against the corrected plan; units in the specification's section 12.3 |
 | Partition timing, sign-off | setup and hold met | +10.1 ps setup, +14.0 ps hold (func), +4.3 ps (shift) | 014 | met |
 | Top setup at placement, SS | core -50 ps, lane -64 ps | +1.8 ps, +61.0 ps | 014 | met |
-| Top timing after the clock tree | setup and hold met | +0.2 ps setup, +6.1 ps hold at FF | 014 | met in the flow; not routed |
+| Top timing after the clock tree | setup and hold met | -0.2 ps setup (2 ends), +5.4 ps hold at FF; run 014: +0.2 ps, +6.1 ps | 016, 014 | open by 0.2 ps; not routed |
 | Top timing, sign-off | setup and hold met | -88.3 ps setup (25 MAC input ends), -7.7 ps hold (shift) | 013 | open |
-| Top timing at global route | - | -210.5 ps setup (367 ends) and -3.7 ps hold before repair | 014 | open |
-| Top routing | routed, no violation | 19 router violations after the ECO (run 013); run 014's global route left 21 overflowing gcells | 013, 014 | open |
+| Top timing at global route | - | -269.9 ps setup (511 ends) and -13.7 ps hold before repair; the repair did not complete | 016 | open |
+| Top routing | routed, no violation | 19 router violations after the ECO (run 013); global route overflow 21 gcells (run 014), 0 (runs 015, 016); not detail routed since | 013, 014, 016 | open |
 | lane_rclk skew and insertion from the pin | 80 ps, 350 ps | 28.0 ps and 253.7 ps (flow report on extracted wires), 21.8 ps and 244.3 ps (sign-off outputs of run 007) | 014, 007 | met in the partition |
-| core_clk skew and insertion | 100 ps, 600 ps | estimate over all sinks after the tree: 67.0 ps, 482.4 ps (SS); flat on run 013's sign-off outputs: 195.7 ps, 538.9 ps | 014, 013 | open until routed |
+| core_clk skew and insertion | 100 ps, 600 ps | estimate over all sinks after the tree: 68.2 ps, 478.2 ps (SS), 43.7 ps (FF); flat on run 013's sign-off outputs: 195.7 ps, 538.9 ps | 016, 013 | open until routed |
 | Gray pointer delay and bit skew | 700 ps, 150 ps | 179.5 ps, 46.3 ps (read pointer, SS), also in all four places flat | 007, 013, `make gray-bus` | met on run 013 |
 | Flat timing, both modes, SS and FF | met | setup -178.3 ps, hold -53.1 ps at FF (run 013) | 013, `make flat-timing` | open |
 | Channels | at most 12 um | 11.976 and 11.844 um | floorplan of commit ce742d2 | met |
-| Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2, 76,196.7 um2 | 014 | met, the top not yet routed |
-| Utilization | 58% partition, 52% top | 56.8% routed; top 50.0% after the tree, 51.6% expected routed | 014 | met in the partition |
+| Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (014), 76,549.6 um2 (016) | 014, 016 | met, the top not yet routed |
+| Utilization | 58% partition, 52% top | 56.8% routed (014); top 50.2% after the tree (016) | 014, 016 | met in the partition |
 | SLVT share | at most 32% | 5.0% partition (014); 3.1% top, 4.6% flat (013) | 014, 013, `make slvt-share` | met |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bench of a363702 | met |
 | Line and branch coverage | 90% | 99.52% and 98.04% | bench of a363702 | met, in CI |
@@ -100,14 +110,18 @@ simulations), each seen to fail on a bad input.
 
 What is open, with the rows of `signoff/pending`:
 
-- The top of run 014 must be detail routed, taken through the ECO and
-  signed off as a whole. Until then the top's sign-off figures are run
-  013's: setup -88.3 ps, hold -7.7 ps in shift, 19 router violations, IR
-  7.32%, the rtl check (384 registers) and electrical (196 ports without a
-  buffer, 57 pins over the slew limit).
-- Flat timing and core_clk skew are measured only as estimates on run 014.
-- The lane resets' crossing entry (scheme "other") has not yet been read
-  against a routed run.
+- The top on the flow of runs 015 and 016 must get through the repair
+  after global routing (two buffers failed to legalize in run 016), then
+  detailed routing, the ECO and a whole sign-off. Until then the top's
+  sign-off figures are run 013's: setup -88.3 ps, hold -7.7 ps in shift,
+  19 router violations, IR 7.32%, the rtl check (384 registers) and
+  electrical (196 ports without a buffer, 57 pins over the slew limit).
+- Global routing of the top spends 36 minutes in congestion iterations
+  before it ends without overflow (run 016).
+- Flat timing and core_clk skew are measured only as estimates on run 016.
+- The lane resets' crossing entry (scheme "other") has been read on run
+  014's tree database (one port buffer, no flip-flop), not on a routed
+  run.
 - The four-state simulation reads only the outputs, and its elaboration
   defines `SYNTHESIS`, so the RTL's assertions are not in it; they run in
   the Verilator bench (design review case 26).
