@@ -76,7 +76,7 @@ fanout 20 to an ``AO21x1`` that drives 59.6 fF with a 976 ps slew into
 wire: the partitions block M2 to M6, so a top net that crosses their
 footprint detours or climbs to M7, which placement does not see.
 
-Global routing itself closed without overflow in 36 minutes, twice. Its
+Global routing itself closed without overflow in 36 and 37 minutes, three times. Its
 repair then failed at legalization both times, on the same two repair
 buffers::
 
@@ -86,13 +86,14 @@ buffers::
   [ERROR DPL-0036] Detailed placement failed.
 
 The first attempt legalized with the default window, the second with the
-placement stage's 2,000 sites by 500 rows. Where repair put the two
-buffers was not read, because the failed stage wrote no database. With the
-fence rows blocked, the nearest rows to a point over the notch can lie
-more than 500 rows away, which fits both failures but was not checked. A
-third attempt widens the window to the whole die and writes
-``global_route_failed.odb`` when legalization fails. It was started at the
-end of this session and is not part of this record.
+placement stage's 2,000 sites by 500 rows. A third attempt, with the flow
+on main, widened the window to the whole die (5,000 sites by 1,100 rows).
+Its global routing again ended without overflow (37 minutes), and the
+same two buffers failed again, so the window is not the cause. The stage
+was meant to keep its database on this failure, but no
+``global_route_failed.odb`` was found after it, and why was not looked
+into. Where repair put the two buffers, and whether they belong to a
+fence region that is now fully blocked, was not read.
 
 What was not run: the repair after global routing did not complete, so
 there is no repaired figure, and detailed routing, the ECO, the final

@@ -27,7 +27,8 @@ made no progress in 55 minutes. Run 015 widened the gap west of `u_lane2`
 and `u_lane3` to 4.32 um and routed it without overflow, and run 016 added
 blocked fences and a clock balance that settles (68.2 ps over all
 `core_clk` sinks at SS, insertion 478.2 ps). Run 016's global routing has
-no overflow, but its repair failed to legalize two buffers, so no top has
+no overflow, but its repair failed three times to legalize the same two
+buffers, so no top has
 been detail routed on these changes (runs/014_top_closure.rst,
 runs/015_top_gap_probe.rst, runs/016_top_fences.rst, flow of commit
 cdcd037 and later). The last whole sign-off of the top is run 013's, which
