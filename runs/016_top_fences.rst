@@ -76,9 +76,9 @@ fanout 20 to an ``AO21x1`` that drives 59.6 fF with a 976 ps slew into
 wire: the partitions block M2 to M6, so a top net that crosses their
 footprint detours or climbs to M7, which placement does not see.
 
-Global routing itself closed without overflow in 36 and 37 minutes, three times. Its
-repair then failed at legalization both times, on the same two repair
-buffers::
+Global routing itself closed without overflow three times, in 35 to 37
+minutes. Its repair then failed at legalization each time, on the same
+two repair buffers::
 
   [INFO DPL-0034] Detailed placement failed on the following 2 instances:
   [INFO DPL-0035]  wire14966
