@@ -96,44 +96,93 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Cells that repair puts over a partition, an SRAM or a placement
+# blockage are listed before legalization, with their distance from the
+# nearest edge of what they stand on.
+proc report_cells_on_obstructions {label} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [list [$inst getName] [$inst getBBox]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [list blockage [$blockage getBBox]]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![regexp {^(wire|split|rebuffer|hold|load_slew|max_cap|max_length|fanout)} [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach entry $boxes {
+      lassign $entry owner box
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set edge [expr {min($x - [$box xMin], [$box xMax] - $x, $y - [$box yMin], [$box yMax] - $y)}]
+        incr found
+        if {$found <= 20} {
+          puts [format "$label: %s at (%.3f, %.3f) on %s, %.3f um from its edge" \
+            [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+            $owner [expr {double($edge) / $dbu}]]
+        }
+        break
+      }
+    }
+  }
+  puts "$label: $found repair cells over a partition, an SRAM or a blockage"
+}
+
 # Buffer removal, pin swaps and cloning would reconnect loads onto those
 # held nets (ODB-0373), so setup repair only sizes and buffers here.
 #
-# Every repair reroutes its nets at once, and the router runs its
-# congestion iterations again on each reroute while overflow is left. In
-# run 014, with 21 overflowing gcells, repair_design showed no progress in
-# 55 minutes, each new repeater waiting on a maze reroute
-# (FastRouteCore::run under RepairDesign::makeRepeater), even with the
-# reroutes held to $repair_route_iterations iterations. Run 016 had no
-# overflow, and its repair reached legalization within ten minutes. The
-# overflow is counted again in the report written at the end of
-# incremental routing.
+# Repair runs outside the router's incremental mode, and each round is
+# followed by a legalization inside it, which reroutes the nets of the
+# cells that it moved. In run 016, repair_design inside incremental mode
+# legalized its own buffers with the default window of 500 sites and 100
+# rows, and two wire buffers found no site in it (DPL-0036, three times).
+# In run 014, with 21 overflowing gcells, each repeater waited on a maze
+# reroute (FastRouteCore::run under RepairDesign::makeRepeater) for over
+# 35 minutes; the reroutes are held to $repair_route_iterations congestion
+# iterations. The fences' free sites are blocked, so a buffer that repair
+# puts on a long wire over a partition or the notch has to reach the band
+# or the corner, and the window of the legalization covers the die. A
+# failure keeps its database for a look at the cells that DPL-0034 names.
 set repair_route_iterations 2
 grt::set_congestion_iterations $repair_route_iterations
-global_route -start_incremental
+write_db $build_dir/global_route_unrepaired.odb
+
+proc legalize_and_reroute {build_dir label} {
+  report_cells_on_obstructions $label
+  global_route -start_incremental
+  if {[catch {detailed_placement -max_displacement {5000 1100}} message]} {
+    write_db $build_dir/global_route_failed.odb
+    error $message
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/congestion_$label.rpt
+  set overflow 0
+  if {[file exists $build_dir/congestion_$label.rpt]} {
+    set handle [open $build_dir/congestion_$label.rpt]
+    set overflow [llength [regexp -all -inline -line {^violation type} [read $handle]]]
+    close $handle
+  }
+  puts "global_route: $overflow overflowing gcells left after $label"
+  return $overflow
+}
+
 repair_design -slew_margin 10 -cap_margin 10
+set overflow [legalize_and_reroute $build_dir repair_design]
+if {$overflow > $route_overflow_limit} {
+  error "global_route: $overflow overflowing gcells after repair_design, more than $route_overflow_limit"
+}
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
-
-# The fences' free sites are blocked, so a repair buffer that repair puts
-# on a long wire over the notch or a channel has to reach the band or the
-# corner. Two such buffers found no site within 2,000 sites and 500 rows
-# in run 016 (DPL-0036), so the window covers the die. A failure keeps its
-# database for a look at the cells that DPL-0034 names.
-if {[catch {detailed_placement -max_displacement {5000 1100}} message]} {
-  write_db $build_dir/global_route_failed.odb
-  error $message
-}
-global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
-
-set overflow 0
-if {[file exists $build_dir/congestion_repair.rpt]} {
-  set handle [open $build_dir/congestion_repair.rpt]
-  set overflow [llength [regexp -all -inline -line {^violation type} [read $handle]]]
-  close $handle
-}
-puts "global_route: $overflow overflowing gcells left after repair"
+set overflow [legalize_and_reroute $build_dir repair]
 if {$overflow > $route_overflow_limit} {
   error "global_route: $overflow overflowing gcells after repair, more than $route_overflow_limit"
 }

@@ -77,7 +77,7 @@ TOP_OPENROAD := openroad -no_init -exit
 TOP_YOSYS    := yosys -c
 
 .PHONY: top-lane-placeholder top-synth top-scan top-floorplan top-pdn top-place top-early top-image
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-grt-repair top-route top-eco top-final top-gds top-final-image
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -146,8 +146,15 @@ top-grt: top-cts
 	  $(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl)
 	@cat $(TOP_BUILD)/global_route_repaired.rpt
 
-top-route: top-grt
-	$(call top_stage,route,$(TOP_BUILD)/global_route.odb $(TOP_FLOW)/route.tcl $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
+# A second repair inside the router's incremental mode, on the global
+# route stage's database and routes.
+top-grt-repair: top-grt
+	$(call top_stage,global_route_repair,$(TOP_BUILD)/global_route.odb $(TOP_FLOW)/global_route_repair.tcl $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
+	  $(TOP_OPENROAD) $(TOP_FLOW)/global_route_repair.tcl)
+	@cat $(TOP_BUILD)/global_route_repair.rpt
+
+top-route: top-grt-repair
+	$(call top_stage,route,$(TOP_BUILD)/global_route_repair.odb $(TOP_FLOW)/route.tcl $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
 	  $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
 	@grep '^route:' $(TOP_BUILD)/route.log
 
