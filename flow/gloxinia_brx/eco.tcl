@@ -12,7 +12,7 @@ source flow/gloxinia_brx/backend_settings.tcl
 # SDC finds no scan_clk for its port budgets.
 set build_dir $::env(BUILD_DIR)
 set step      $::env(ECO_STEP)
-set inputs    {func route.odb shift eco_func.odb route eco_shift.odb}
+set inputs    {func eco_clock.odb shift eco_func.odb route eco_shift.odb}
 set outputs   {func eco_func.odb shift eco_shift.odb route eco.odb}
 
 read_db $build_dir/[dict get $inputs $step]
@@ -296,7 +296,7 @@ foreach line [split [read $report] \n] {
 close $report
 
 set reroute {}
-foreach file {eco_func_cells.txt eco_shift_cells.txt} {
+foreach file {eco_clock_cells.txt eco_func_cells.txt eco_shift_cells.txt} {
   set handle [open $build_dir/$file]
   foreach name [split [string trim [read $handle]] \n] {
     if {$name eq ""} {

@@ -159,19 +159,22 @@ top-route: top-grt-repair
 	@grep '^route:' $(TOP_BUILD)/route.log
 
 # Extracted hold and setup repair, and the router's violations, on the
-# routed database. Each mode is repaired in a session of its own, func
-# first, and a last session in func reroutes the changed nets.
+# routed database. A first session adds core_clk stages where the routed
+# wires leave the flat spread over all sinks wider, each mode is then
+# repaired in a session of its own, func first, and a last session in func
+# reroutes the changed nets.
 TOP_SHIFT_SDC := constraints/gloxinia_brx/shift.sdc
 
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route_drc.rpt $(TOP_FLOW)/eco_extract.tcl \
-	  $(TOP_FLOW)/eco.tcl $(TOP_SHIFT_SDC) $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
+	  $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/eco.tcl $(TOP_SHIFT_SDC) $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
 	  sh -c '$(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl \
+	    && $(TOP_OPENROAD) $(TOP_FLOW)/eco_clock.tcl \
 	    && ECO_STEP=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
 	    && ECO_STEP=shift SDC=$(TOP_SHIFT_SDC) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
 	    && ECO_STEP=route $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl')
-	@grep '^eco:' $(TOP_BUILD)/eco.log
-	@cat $(TOP_BUILD)/eco_func.rpt $(TOP_BUILD)/eco_shift.rpt
+	@grep '^eco' $(TOP_BUILD)/eco.log
+	@cat $(TOP_BUILD)/eco_clock.rpt $(TOP_BUILD)/eco_func.rpt $(TOP_BUILD)/eco_shift.rpt
 
 top-final: top-eco
 	$(call top_stage,final,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/finish.tcl $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
