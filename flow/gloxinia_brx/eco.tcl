@@ -327,32 +327,71 @@ foreach name $violating {
 # (grt::have_routes is 0), so an incremental global route would route
 # nothing. The changed nets lose their wires and guides and are routed on
 # their own.
-dict for {name net} $reroute {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc reroute_nets {nets build_dir} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    grt::add_net_to_route $net
   }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
+  global_route -congestion_report_file $build_dir/congestion_eco.rpt
+  set unguided 0
+  foreach net $nets {
+    if {![llength [$net getGuides]]} {
+      incr unguided
+    }
   }
-  grt::add_net_to_route $net
+  if {$unguided} {
+    error "eco: $unguided rerouted nets have no global route"
+  }
 }
+
+reroute_nets [dict values $reroute] $build_dir
 puts "eco: [dict size $reroute] nets rerouted ([llength $violating] from the router's violations)"
 
-global_route -congestion_report_file $build_dir/congestion_eco.rpt
-
-set unguided 0
-dict for {name net} $reroute {
-  if {![llength [$net getGuides]]} {
-    incr unguided
-  }
-}
-if {$unguided} {
-  error "eco: $unguided rerouted nets have no global route"
-}
-
+# The detailed router can stop with DRT-1231 on a pin that has no access
+# point, on a net that the ECO did not touch (run 017: the SE pin of a
+# scan flop in u_correlator, 15 minutes into the first iteration). The
+# nets of the pins that it names lose their wires and guides, are routed
+# again, and the router runs again, at most eco_route_attempts times.
+set eco_route_attempts 3
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $eco_route_end_iteration -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/eco_drc.rpt \
+    -droute_end_iter $eco_route_end_iteration -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins {}
+  foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output] {
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  set nets {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: cell of pin $pin, named by DRT-1231, is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  if {$attempt >= $eco_route_attempts || ![llength $nets]} {
+    error "eco: detailed routing failed on attempt $attempt: $message"
+  }
+  puts "eco: detailed routing attempt $attempt stopped on [llength $pins] pins without access, and their nets [join [lmap net $nets {$net getName}] {, }] are routed again"
+  reroute_nets $nets $build_dir
+}
 
 set violations [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.rpt]
