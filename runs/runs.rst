@@ -27,10 +27,11 @@ Run  Level and change            Stage         WNS       TNS       Hold       Ov
 011  top tree, SRAM pins         global route  -173.2    -7.2      +2.8       0             13,939        not recorded  47,137      49.9
 012  top, frozen RTL             GDS           -151.1    -2.8      -16.8      0             26            not recorded  46,831      49.8
 013  top, MAC cone, ECO          sign-off      -88.3     -1.2      -7.7       not recorded  19            6,760.1       47,864      50.2
-014  brx_lane outline, scan_en  sign-off      +10.1     0         +4.3       0             0             3,567.8       27,411      56.8
-014  top, closure changes       global route  -210.5    -14.0     -3.7       21            -             6,449.9       44,433      50.0
-015  top, gap 4.32 um east      global route  +0.6      0         +8.9       0             -             6,680.2       47,322      51.9
-016  top, fences, balance       global route  -269.9    -18.3     -13.7      0             -             6,466.9       44,476      50.2
+014  brx_lane outline, scan_en   sign-off      +10.1     0         +4.3       0             0             3,567.8       27,411      56.8
+014  top, closure changes        global route  -210.5    -14.0     -3.7       21            -             6,449.9       44,433      50.0
+015  top, gap 4.32 um east       global route  +0.6      0         +8.9       0             -             6,680.2       47,322      51.9
+016  top, fences, balance        global route  -269.9    -18.3     -13.7      0             -             6,466.9       44,476      50.2
+017  top, repair on routes       route, ECO    -19.8     -0.1      +3.1       0             1             6,574.1       45,221      51.1
 ===  ==========================  ============  ========  ========  =========  ============  ============  ============  ==========  =====
 
 Slacks are with ideal clocks at placement, and the top's WNS is on
@@ -48,7 +49,11 @@ wires before that stage's repair, which had not ended when the run was
 stopped. Run 015 was stopped after the global router's overflow count,
 and its slacks are the clock tree stage's. Run 016's slacks are on
 global-route wires before that stage's repair, which failed at
-legalization. Run 009 stopped in global routing. Run 010
+legalization. Run 017's slacks, area and cells are on the extracted
+wires of its routed database before the ECO (setup at SS, hold at FF), its
+DRC count is the detailed router's, and its ECO stopped in rerouting on
+pins without access points (DRT-1231), so it has no final database. Run
+009 stopped in global routing. Run 010
 closed global routing and stopped 20% into the first detailed routing
 iteration on SRAM pin access (DRT-0255), so it has no violation count. Run
 011 was stopped in the second detailed routing iteration, and its count is

@@ -22,20 +22,24 @@ the flow of commit 8ff7337. Its views now carry the partition's own wires.
 
 The top `gloxinia_brx` is being rebuilt on the closure changes below and
 is not signed off. Run 014 reached global routing, where 21 gcells
-overflowed at `u_lane3`'s west edge and the repair on global-route wires
-made no progress in 55 minutes. Run 015 widened the gap west of `u_lane2`
-and `u_lane3` to 4.32 um and routed it without overflow, and run 016 added
-blocked fences and a clock balance that settles (68.2 ps over all
-`core_clk` sinks at SS, insertion 478.2 ps). Run 016's global routing has
-no overflow, but its repair failed three times to legalize the same two
-buffers, so no top has
-been detail routed on these changes (runs/014_top_closure.rst,
-runs/015_top_gap_probe.rst, runs/016_top_fences.rst, flow of commit
-cdcd037 and later). The last whole sign-off of the top is run 013's, which
-gave SIGNOFF FAIL with 23 checks passed. The block as a whole is not
-signed off.
+overflowed at `u_lane3`'s west edge. Run 015 widened the gap west of
+`u_lane2` and `u_lane3` to 4.32 um and routed it without overflow, and
+run 016 added blocked fences and a clock balance that settles, but its
+repair after global routing failed to legalize two buffers. Run 017
+(runs/017_top_routed.rst, flow of commits 49b5c94 to 0a4536a) found that failure
+inside `repair_design`, repaired outside the router's incremental mode
+and again inside it on the saved routes (+0.2 ps setup, +10.0 ps hold at
+FF, 0 overflow), and detail routed the top to 1 router violation. Its ECO
+added `core_clk` stages for the branch to `u_lane2`, which came 92 ps
+later on the routed wires than after the tree, and repaired func and
+shift to +0.3 ps setup and +5.7 ps hold at FF (ECO estimates on the
+extracted wires). The ECO's detailed routing then stopped twice on pins
+without access points (DRT-1231) on nets that it had not touched, so run
+017 has no routed ECO database, final stage or sign-off. The last whole sign-off of the top
+is run 013's, which gave SIGNOFF FAIL with 23 checks passed. The block as
+a whole is not signed off.
 
-Changes in runs 014 to 016 of the top, each at the cause that a report
+Changes in runs 014 to 017 of the top, each at the cause that a report
 showed:
 
 - The MAC inputs are registered at the port, with `mac_ready` a
@@ -59,8 +63,15 @@ showed:
 - The gap west of `u_lane2` and `u_lane3` is 4.32 um, the free sites of
   the fences are blocked for placement, and the clock balance settles the
   trunk before the branches (runs 015 and 016).
+- Repair after global routing runs outside the router's incremental
+  mode, legalizes over the whole die, and repairs again inside it on the
+  saved routes (run 017).
+- The ECO adds `core_clk` stages where the extracted wires widen the flat
+  spread over all sinks (142.6 ps at SS on run 017's routed wires,
+  estimated 83.3 ps after nine stages), and routes again the nets of pins
+  that the detailed router finds without access (DRT-1231).
 
-![Top level of run 016 after the clock tree: partitions, channel and gap buffers, SRAM corner and band](runs/016_top_cts.png)
+![Top level of run 017 after detailed routing: partitions, channel and gap buffers, SRAM corner and band](runs/017_top_route.png)
 
 The RTL was frozen at commit 476fc1f. The changes since, each with its
 reason in its commit, are the correlator's constant register bits
@@ -83,10 +94,10 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Top setup at placement, SS | core -50 ps, lane -64 ps | +1.8 ps, +61.0 ps | 014 | met |
 | Top timing after the clock tree | setup and hold met | -0.2 ps setup (2 ends), +5.4 ps hold at FF; run 014: +0.2 ps, +6.1 ps | 016, 014 | open by 0.2 ps; not routed |
 | Top timing, sign-off | setup and hold met | -88.3 ps setup (25 MAC input ends), -7.7 ps hold (shift) | 013 | open |
-| Top timing at global route | - | -269.9 ps setup (511 ends) and -13.7 ps hold before repair; the repair did not complete | 016 | open |
-| Top routing | routed, no violation | 19 router violations after the ECO (run 013); global route overflow 21 gcells (run 014), 0 (runs 015, 016); not detail routed since | 013, 014, 016 | open |
+| Top timing at global route | - | +0.2 ps setup, +10.0 ps hold at FF after both repairs (-269.9 ps, 511 ends, before them) | 017 | met at global route |
+| Top routing | routed, no violation | 0 overflow, 1 router violation after detailed routing (M6 spacing at `u_lane3`'s west edge); the ECO's reroute stopped on pins without access (DRT-1231); 19 after run 013's ECO | 017, 013 | open until signed off |
 | lane_rclk skew and insertion from the pin | 80 ps, 350 ps | 28.0 ps and 253.7 ps (flow report on extracted wires), 21.8 ps and 244.3 ps (sign-off outputs of run 007) | 014, 007 | met in the partition |
-| core_clk skew and insertion | 100 ps, 600 ps | estimate over all sinks after the tree: 68.2 ps, 478.2 ps (SS), 43.7 ps (FF); flat on run 013's sign-off outputs: 195.7 ps, 538.9 ps | 016, 013 | open until routed |
+| core_clk skew and insertion | 100 ps, 600 ps | on run 017's extracted wires before the ECO: 142.6 ps over all sinks at SS, latest 547.6 ps; the ECO's estimate after nine stages 83.3 ps; flat on run 013's sign-off outputs: 195.7 ps, 538.9 ps | 017, 013 | open until measured flat on sign-off outputs |
 | Gray pointer delay and bit skew | 700 ps, 150 ps | 179.5 ps, 46.3 ps (read pointer, SS), also in all four places flat | 007, 013, `make gray-bus` | met on run 013 |
 | Flat timing, both modes, SS and FF | met | setup -178.3 ps, hold -53.1 ps at FF (run 013) | 013, `make flat-timing` | open |
 | Channels | at most 12 um | 11.976 and 11.844 um | floorplan of commit ce742d2 | met |
@@ -111,15 +122,23 @@ simulations), each seen to fail on a bad input.
 
 What is open, with the rows of `signoff/pending`:
 
-- The top on the flow of runs 015 and 016 must get through the repair
-  after global routing (two buffers failed to legalize in run 016), then
-  detailed routing, the ECO and a whole sign-off. Until then the top's
-  sign-off figures are run 013's: setup -88.3 ps, hold -7.7 ps in shift,
-  19 router violations, IR 7.32%, the rtl check (384 registers) and
-  electrical (196 ports without a buffer, 57 pins over the slew limit).
-- Global routing of the top spends 36 minutes in congestion iterations
-  before it ends without overflow (run 016).
-- Flat timing and core_clk skew are measured only as estimates on run 016.
+- The top of run 017 needs the ECO's detailed routing to complete: it
+  stopped twice with DRT-1231 on pins of nets that the ECO did not touch
+  (runs/017_top_routed.rst). Then final, GDS and a whole sign-off. Until
+  then the
+  top's sign-off figures are run 013's: setup -88.3 ps, hold -7.7 ps in
+  shift, 19 router violations, IR 7.32%, the rtl check (384 registers)
+  and electrical (196 ports without a buffer, 57 pins over the slew
+  limit).
+- The tree stage balances the partition branches on placement wires,
+  which put `u_lane2`'s pin 92 ps earlier than the routed wires did (run
+  017); the ECO corrects it afterwards with added stages, so the balance
+  itself should measure routed or global-route wires.
+- Global routing of the top spends 36 to 44 minutes in congestion
+  iterations before it ends without overflow (runs 016, 017), and
+  detailed routing takes 94 minutes at 14 threads (run 017).
+- Flat timing and core_clk skew are not yet measured on a routed top's
+  sign-off outputs.
 - The lane resets' crossing entry (scheme "other") has been read on run
   014's tree database (one port buffer, no flip-flop), not on a routed
   run.
@@ -169,7 +188,7 @@ four-state simulation, each with its bad-input test.
 
 The flow stages of each level are make targets, for example
 `make lane-place`, `make lane-final lane-gds lane-abstract` and
-`make top-place top-cts top-grt top-route top-eco top-final top-gds`, each saving a database in
+`make top-place top-cts top-grt top-grt-repair top-route top-eco top-final top-gds`, each saving a database in
 `build/LEVEL/`. A stage reruns when the content of its inputs changes.
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each and
 then the own checks; it takes hours and runs outside CI. `make handoff`
