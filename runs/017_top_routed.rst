@@ -158,9 +158,13 @@ minutes, and a new pin came up each time, so routing the named nets again
 one attempt at a time is not a fix. Why these pins, on nets that the ECO
 did not touch, lose their access points was not found: the first is the
 SE pin of a scan flop in ``u_correlator``, the second the D pin of
-``mk_seq[5]``. Whether new ECO cells stand next to them, and whether
+``mk_seq[5]``. A look at the ECO's shift database found no new, resized or moved ECO
+cell within 0.5 um across or 0.3 um up and down of either flop: the first
+stands at (103.518, 290.520) in the top row of the band, under the die's
+north edge at 292.950 um, the second at (136.512, 266.220). So the new
+cells are not what blocks them, and whether
 removing every wire and keeping the guides, as a full detailed route from
-the ECO's guides, avoids it, is not yet read or tried.
+the ECO's guides, avoids it, is not yet tried.
 
 What was not run: the ECO has no routed database, so there is no final
 stage, GDS, sign-off or flat timing of this run. Its setup and hold
