@@ -161,8 +161,8 @@ SE pin of a scan flop in ``u_correlator``, the second the D pin of
 ``mk_seq[5]``. A look at the ECO's shift database found no new, resized or moved ECO
 cell within 0.5 um across or 0.3 um up and down of either flop: the first
 stands at (103.518, 290.520) in the top row of the band, under the die's
-north edge at 292.950 um, the second at (136.512, 266.220). So the new
-cells are not what blocks them, and whether
+north edge at 292.950 um, the second at (136.512, 266.220). No new cell
+abuts them, so what takes their access points is not known, and whether
 removing every wire and keeping the guides, as a full detailed route from
 the ECO's guides, avoids it, is not yet tried.
 
