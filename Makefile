@@ -278,8 +278,9 @@ test:
 # ============================================================================
 
 # Both levels from a clean checkout to GDS, the sign-off command on each,
-# then the project's own checks on the sign-off outputs. Every step runs
-# even when an earlier one fails, and the summary lists the failures.
+# then the project's own checks on the sign-off outputs and the hand-off
+# views of the signed-off databases. Every step runs even when an earlier
+# one fails, and the summary lists the failures.
 SIGNOFF_DIR  := build/signoff
 OWN_CHECKS   := flat-timing clock-tree gray-bus slvt-share check-floorplan check-floorplan-top \
                 scan-shift-lane scan-shift-top four-state check-loop-count check-pin-order
@@ -297,7 +298,7 @@ signoff-top: top-gds
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=""; \
-	for step in signoff-lane signoff-top $(OWN_CHECKS); do \
+	for step in signoff-lane signoff-top $(OWN_CHECKS) handoff; do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step $(SIGNOFF_NETLISTS) > $(SIGNOFF_DIR)/$$step.log 2>&1 \
 	    || failed="$$failed $$step"; \

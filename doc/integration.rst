@@ -599,8 +599,9 @@ and with it the release and the output, one cycle later.
 ``make handoff`` writes the views of both levels and of the PHY into
 ``build/handoff/``. It reads the databases and GDS that ``make signoff``
 builds and checks (``build/brx_lane/final.odb`` and
-``build/gloxinia_brx/final.odb``), so it is run after ``make signoff``. The files of each level are listed
-below (LEVEL is ``brx_lane`` or ``gloxinia_brx``).
+``build/gloxinia_brx/final.odb``); ``make signoff`` runs it as its last
+step. The files of each level are listed below (LEVEL is ``brx_lane`` or
+``gloxinia_brx``).
 
 ===========================  ================================================
 File                         Content

@@ -190,7 +190,7 @@ The flow stages of each level are make targets, for example
 `make lane-place`, `make lane-final lane-gds lane-abstract` and
 `make top-place top-cts top-grt top-grt-repair top-route top-eco top-final top-gds`, each saving a database in
 `build/LEVEL/`. A stage reruns when the content of its inputs changes.
-`make signoff` rebuilds both levels to GDS, runs `signoff run` on each and
-then the own checks; it takes hours and runs outside CI. `make handoff`
-then builds the views for chip integration into `build/handoff/` from the
-databases that `make signoff` signed off.
+`make signoff` rebuilds both levels to GDS, runs `signoff run` on each,
+then the own checks, and last `make handoff`, which builds the views for
+chip integration into `build/handoff/` from the databases that it signed
+off; it takes hours and runs outside CI.
