@@ -10,23 +10,44 @@ source flow/gloxinia_brx/backend_settings.tcl
 # each. With both modes in one session this OpenSTA mistimes them (shift
 # hold between scan flops read 339 ps worse than alone), and the shift
 # SDC finds no scan_clk for its port budgets.
+#
+# It runs in two rounds (ECO_ROUND first, last). The first round's router
+# routes every net again from its guides, which moved setup by up to
+# 28 ps in run 018, so a last round repairs on its extracted wires and
+# reroutes only the nets that it changes.
 set build_dir $::env(BUILD_DIR)
 set step      $::env(ECO_STEP)
-set inputs    {func eco_clock.odb shift eco_func.odb route eco_shift.odb}
-set outputs   {func eco_func.odb shift eco_shift.odb route eco.odb}
+set round     [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "first"}]
+if {$round eq "first"} {
+  set prefix     eco
+  set parasitics route.spef
+  set inputs     {func eco_clock.odb shift eco_func.odb route eco_shift.odb}
+  set outputs    {func eco_func.odb shift eco_shift.odb route eco.odb}
+  set cell_files {eco_clock_cells.txt eco_func_cells.txt eco_shift_cells.txt}
+  set router_drc route_drc.rpt
+} elseif {$round eq "last"} {
+  set prefix     eco_last
+  set parasitics eco.spef
+  set inputs     {func eco.odb shift eco_last_func.odb route eco_last_shift.odb}
+  set outputs    {func eco_last_func.odb shift eco_last_shift.odb route eco_last.odb}
+  set cell_files {eco_last_func_cells.txt eco_last_shift_cells.txt}
+  set router_drc eco_drc.rpt
+} else {
+  error "eco: unknown round $round"
+}
 
 read_db $build_dir/[dict get $inputs $step]
 
 # The SPEF is read again after the SDC, as in sign-off, since the SDC's
 # loads are not taken up by nets that it has already timed.
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/route.spef
+  read_spef -corner $corner $build_dir/$parasitics
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/route.spef
+  read_spef -corner $corner $build_dir/$parasitics
 }
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
@@ -80,7 +101,7 @@ proc write_slack_table {file rows} {
 set block [ord::get_db_block]
 set rows [slack_rows [expr {$step eq "route" ? "repaired" : "before"}]]
 if {$step eq "func"} {
-  set stage eco_before
+  set stage ${prefix}_before
   source flow/gloxinia_brx/report.tcl
 }
 
@@ -133,7 +154,7 @@ if {$step eq "func"} {
   # partitions, which repair had sized on estimated wires. Slew and
   # capacitance are repaired here on the extracted wires.
   repair_design -slew_margin 10 -cap_margin 10
-  report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_drv.rpt
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/${prefix}_drv.rpt
 
   # Rebuffering needs each net's global route, which a session that starts
   # from the routed database does not hold (RSZ-0074), so setup is repaired
@@ -157,7 +178,7 @@ if {$step eq "func"} {
 # guard after the func step are held. The guard is ten times the worst
 # shift hold miss that the func step left on run 013 (10 ps at SS).
 if {$step eq "shift"} {
-  set guard_file [open $build_dir/eco_func_guard.txt]
+  set guard_file [open $build_dir/${prefix}_func_guard.txt]
   set guarded {}
   foreach name [split [string trim [read $guard_file]] \n] {
     set net [$block findNet $name]
@@ -171,6 +192,18 @@ if {$step eq "shift"} {
   }
   close $guard_file
   puts "eco: [llength $guarded] nets held under the functional setup guard"
+
+  # Nets that are constant in func are left alone by the func step's
+  # repair. In run 018 the net from the scan_en port to its branch
+  # buffers reached 1.4 ns of slew, and the test_mode nets 365 ps. The last
+  # round repairs them here, on the wires that are signed off, with
+  # test_mode's case analysis lifted for the repair only.
+  if {$round eq "last"} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 1 [get_ports test_mode]
+    report_check_types -max_slew -max_capacitance -violators > $build_dir/${prefix}_shift_drv.rpt
+  }
 
   repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 10
 
@@ -211,14 +244,14 @@ if {$step ne "route"} {
       lappend moved $name
     }
   }
-  set handle [open $build_dir/eco_${step}_cells.txt w]
+  set handle [open $build_dir/${prefix}_${step}_cells.txt w]
   puts -nonewline $handle [join $moved \n]
   close $handle
   puts "eco: $step step, [llength $changed] cells new or resized"
 
   lappend rows {*}[slack_rows after]
 }
-write_slack_table $build_dir/eco_$step.rpt $rows
+write_slack_table $build_dir/${prefix}_$step.rpt $rows
 
 # ----------------------------------------------------------------------------
 # Functional setup guard
@@ -241,7 +274,7 @@ if {$step eq "func"} {
       dict set guard [$net getName] 1
     }
   }
-  set handle [open $build_dir/eco_func_guard.txt w]
+  set handle [open $build_dir/${prefix}_func_guard.txt w]
   puts -nonewline $handle [join [dict keys $guard] \n]
   close $handle
   puts "eco: [dict size $guard] nets under the $eco_guard_ps ps functional setup guard"
@@ -250,7 +283,7 @@ if {$step eq "func"} {
 # The shift step must leave functional setup as the func step left it. The
 # func step's figures come back from its report, rounded to 0.1 ps.
 if {$step eq "route"} {
-  set handle [open $build_dir/eco_func.rpt]
+  set handle [open $build_dir/${prefix}_func.rpt]
   set func_rows {}
   foreach line [split [read $handle] \n] {
     if {[regexp {^after\s+(\S+)\s+setup\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(\d+)$} $line -> corner worst total failing]} {
@@ -264,7 +297,7 @@ if {$step eq "route"} {
       continue
     }
     if {![dict exists $func_rows $corner]} {
-      error "eco: no setup figure at $corner in eco_func.rpt"
+      error "eco: no setup figure at $corner in ${prefix}_func.rpt"
     }
     lassign [dict get $func_rows $corner] func_worst func_total func_failing
     if {$worst < $func_worst - $eco_setup_tolerance_ps || $failing > $func_failing} {
@@ -285,7 +318,7 @@ if {$step ne "route"} {
 
 # Nets that the router left with violations
 set violating {}
-set report [open $build_dir/route_drc.rpt]
+set report [open $build_dir/$router_drc]
 foreach line [split [read $report] \n] {
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
     if {$name ni {VDD VSS} && $name ni $violating} {
@@ -296,7 +329,7 @@ foreach line [split [read $report] \n] {
 close $report
 
 set reroute {}
-foreach file {eco_clock_cells.txt eco_func_cells.txt eco_shift_cells.txt} {
+foreach file $cell_files {
   set handle [open $build_dir/$file]
   foreach name [split [string trim [read $handle]] \n] {
     if {$name eq ""} {
@@ -328,6 +361,7 @@ foreach name $violating {
 # nothing. The changed nets lose their wires and guides and are routed on
 # their own.
 proc reroute_nets {nets build_dir} {
+  global prefix
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -338,7 +372,7 @@ proc reroute_nets {nets build_dir} {
     }
     grt::add_net_to_route $net
   }
-  global_route -congestion_report_file $build_dir/congestion_eco.rpt
+  global_route -congestion_report_file $build_dir/congestion_${prefix}.rpt
   set unguided 0
   foreach net $nets {
     if {![llength [$net getGuides]]} {
@@ -353,16 +387,55 @@ proc reroute_nets {nets build_dir} {
 reroute_nets [dict values $reroute] $build_dir
 puts "eco: [dict size $reroute] nets rerouted ([llength $violating] from the router's violations)"
 
+# Every other net loses its wires too and keeps the global route stage's
+# guides, so the detailed router routes the whole top again from guides,
+# as the route stage did. In run 017 the router, run on the routed wires
+# with only the changed nets open, stopped twice with DRT-1231 on pins of
+# nets that the ECO had not touched: first in its first iteration, and,
+# with that net routed again, in its third (45 minutes in each time). A
+# net with two or more pins and no guide would be left open, so it stops
+# the session before any wire is removed.
+set eco_route_from_guides [expr {$round eq "first"}]
+if {$eco_route_from_guides} {
+  set unguided {}
+  set opened 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    error "eco: [llength $unguided] nets have no guide, for example [lrange $unguided 0 4]"
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr opened
+    }
+  }
+  puts "eco: $opened nets lose their wires and are routed again from their guides"
+}
+
 # The detailed router can stop with DRT-1231 on a pin that has no access
 # point, on a net that the ECO did not touch (run 017: the SE pin of a
 # scan flop in u_correlator, 15 minutes into the first iteration). The
 # nets of the pins that it names lose their wires and guides, are routed
 # again, and the router runs again, at most eco_route_attempts times.
-set eco_route_attempts 3
+set eco_route_attempts 4
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/eco_drc.rpt \
+  set failed [catch {detailed_route -output_drc $build_dir/${prefix}_drc.rpt \
     -droute_end_iter $eco_route_end_iteration -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} {
@@ -394,10 +467,10 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 set violations [drt::detailed_route_num_drvs]
-set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $build_dir/${prefix}_antennas.rpt]
 puts "eco: $violations router violations, $antenna_nets antenna nets"
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }
 
-write_db $build_dir/eco.odb
+write_db $build_dir/[dict get $outputs route]

@@ -77,7 +77,7 @@ TOP_OPENROAD := openroad -no_init -exit
 TOP_YOSYS    := yosys -c
 
 .PHONY: top-lane-placeholder top-synth top-scan top-floorplan top-pdn top-place top-early top-image
-.PHONY: top-cts top-grt top-grt-repair top-route top-eco top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-grt-repair top-route top-eco top-eco-last top-final top-gds top-final-image
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -176,8 +176,20 @@ top-eco: top-route
 	@grep '^eco' $(TOP_BUILD)/eco.log
 	@cat $(TOP_BUILD)/eco_clock.rpt $(TOP_BUILD)/eco_func.rpt $(TOP_BUILD)/eco_shift.rpt
 
-top-final: top-eco
-	$(call top_stage,final,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/finish.tcl $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
+# The first round's router routes every net again from its guides, so a
+# last round repairs on those wires and reroutes only what it changes.
+top-eco-last: top-eco
+	$(call top_stage,eco_last,$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_drc.rpt $(TOP_FLOW)/eco_extract.tcl \
+	  $(TOP_FLOW)/eco.tcl $(TOP_SHIFT_SDC) $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
+	  sh -c 'ECO_EXTRACT=eco $(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl \
+	    && ECO_ROUND=last ECO_STEP=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
+	    && ECO_ROUND=last ECO_STEP=shift SDC=$(TOP_SHIFT_SDC) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
+	    && ECO_ROUND=last ECO_STEP=route $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl')
+	@grep '^eco' $(TOP_BUILD)/eco_last.log
+	@cat $(TOP_BUILD)/eco_last_func.rpt $(TOP_BUILD)/eco_last_shift.rpt
+
+top-final: top-eco-last
+	$(call top_stage,final,$(TOP_BUILD)/eco_last.odb $(TOP_FLOW)/finish.tcl $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
 	  $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl)
 	@cat $(TOP_BUILD)/final.rpt
 
