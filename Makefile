@@ -122,7 +122,7 @@ $(LANE_DIR)/place.odb: $(LANE_DIR)/place.sum
 # with several loaded every model takes the slow clock-to-output.
 LANE_CORNERS := SS TT FF
 
-$(LANE_DIR)/abstract.sum: $(LANE_DIR)/place.odb flow/scripts/abstract.tcl $(LANE_SDC) $(COMMON_TCL) FORCE
+$(LANE_DIR)/abstract.sum: $(LANE_DIR)/place.odb flow/scripts/abstract.tcl flow/scripts/liberty_limits.tcl $(LANE_SDC) $(COMMON_TCL) FORCE
 	$(call stamp,$(LANE_CORNERS))
 
 $(LANE_DIR)/brx_lane.lef: $(LANE_DIR)/abstract.sum

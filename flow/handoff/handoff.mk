@@ -90,7 +90,7 @@ endef
 define handoff_liberty
 $(HANDOFF_DIR)/$(1)/timing_$(2).sum: $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
   $(HANDOFF_DIR)/$(1)/views.sdc $(HANDOFF_MACROS_$(1)) $(HANDOFF_LIBS_$(1)_$(2)) \
-  flow/handoff/timing_model.tcl $(COMMON_TCL) FORCE
+  flow/handoff/timing_model.tcl flow/scripts/liberty_limits.tcl $(COMMON_TCL) FORCE
 	$$(call stamp,$(2))
 
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(HANDOFF_DIR)/$(1)/timing_$(2).sum

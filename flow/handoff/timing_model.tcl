@@ -18,4 +18,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+source flow/scripts/liberty_limits.tcl
+add_slew_limit $out_dir/${design}_$corner.lib 320
 puts "timing_model: ${design}_$corner.lib"

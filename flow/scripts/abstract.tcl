@@ -42,6 +42,8 @@ if {[file exists $build_dir/final.odb]} {
 # ----------------------------------------------------------------------------
 
 write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+source flow/scripts/liberty_limits.tcl
+add_slew_limit $build_dir/${design}_$corner.lib 320
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
