@@ -97,6 +97,185 @@ proc write_slack_table {file rows} {
   close $report
 }
 
+# ----------------------------------------------------------------------------
+# Slew on the routed wires
+# ----------------------------------------------------------------------------
+
+# Drive strength from an ASAP7 cell name (x1p5 is 1.5, xp33 is 0.33)
+proc drive_of {name} {
+  if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_([A-Z]+)$} $name -> base drive fast vt]} {
+    return ""
+  }
+  set value [string map {p .} $drive]
+  if {[string index $value 0] eq "."} {
+    set value 0$value
+  }
+  return [list $base $value $vt]
+}
+
+proc upsize_slew_drivers {report_file max_rounds skip_held} {
+  global dont_use_cells block
+  set resized_total 0
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    report_check_types -max_slew -max_capacitance -violators > $report_file
+    set drivers {}
+    set handle [open $report_file]
+    foreach line [split [read $handle] \n] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      if {$skip_held && [[sta::sta_to_db_net $net] isDoNotTouch]} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    close $handle
+    set resized 0
+    foreach name [dict keys $drivers] {
+      set cell   [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {[string match {*ICG*} $master] || [string match {clkbuf*} $name] || [string match {clkinv*} $name]} {
+        continue
+      }
+      set parsed [drive_of $master]
+      if {$parsed eq ""} {
+        continue
+      }
+      lassign $parsed base drive vt
+      set best ""
+      set best_drive 1e9
+      foreach candidate [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+        set candidate_name [get_name $candidate]
+        set other [drive_of $candidate_name]
+        if {$other eq "" || [lindex $other 0] ne $base} {
+          continue
+        }
+        set skip 0
+        foreach pattern $dont_use_cells {
+          if {[string match $pattern $candidate_name]} {
+            set skip 1
+          }
+        }
+        set other_drive [lindex $other 1]
+        if {!$skip && $other_drive > $drive && $other_drive < $best_drive} {
+          set best $candidate_name
+          set best_drive $other_drive
+        }
+      }
+      if {$best ne "" && ![catch {replace_cell $name $best}]} {
+        incr resized
+      }
+    }
+    puts "eco: slew round $round, [dict size $drivers] drivers of pins over the limit, $resized sized up"
+    incr resized_total $resized
+    if {!$resized} {
+      break
+    }
+  }
+  return $resized_total
+}
+
+# A net whose slew stays over the limit once its driver is sized up is
+# cut: a buffer halfway between the driver and the loads over the limit
+# takes those loads over, or every load if only the driver is over. The
+# scan_en leaf nets are held only to keep repair from rebuilding them as
+# chains, and in run 018 two clock gates far from their leaf saw 528 ps
+# on SE, so they are cut too.
+proc split_slew_nets {report_file master_name} {
+  global block
+  set master [[ord::get_db] findMaster $master_name]
+  report_check_types -max_slew -violators > $report_file
+  set nets {}
+  set over {}
+  set handle [open $report_file]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      set db_net [sta::sta_to_db_net $net]
+      dict set nets [$db_net getName] $db_net
+      dict set over [[sta::sta_to_db_pin $pin] getName] 1
+    }
+  }
+  close $handle
+  set split 0
+  foreach net [dict values $nets] {
+    set held [expr {[$net isDoNotTouch] && ![string match scan_en_leaf_* [$net getName]]}]
+    if {$held || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {[dict exists $over [$iterm getName]]} {
+          lappend far $iterm
+        }
+      }
+    }
+    if {[llength $far]} {
+      set loads $far
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      continue
+    }
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[string match {*ICG*} $driver_master] || [string match {clk*} [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+    set index 0
+    while {[$block findInst slew_split_$index] ne "NULL"} {
+      incr index
+    }
+    set new_net  [odb::dbNet_create $block slew_split_net_$index]
+    set repeater [odb::dbInst_create $block $master slew_split_$index]
+    set touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $new_net
+    $net setDoNotTouch $touch
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    incr split
+  }
+  puts "eco: [dict size $nets] nets over the slew limit, $split split by a buffer"
+  return $split
+}
+
 # Starting slack
 set block [ord::get_db_block]
 set rows [slack_rows [expr {$step eq "route" ? "repaired" : "before"}]]
@@ -154,6 +333,15 @@ if {$step eq "func"} {
   # partitions, which repair had sized on estimated wires. Slew and
   # capacitance are repaired here on the extracted wires.
   repair_design -slew_margin 10 -cap_margin 10
+
+  # repair_design judges a net on its Steiner estimate, so routed nets that
+  # detour keep their slew: 13 pins of run 018's first round stayed up to
+  # 405 ps at SS after it. The last round sizes their drivers up and cuts
+  # a net that is still over in the middle.
+  if {$round eq "last"} {
+    upsize_slew_drivers $build_dir/${prefix}_upsize.rpt 3 0
+    split_slew_nets $build_dir/${prefix}_split.rpt BUFx4f_ASAP7_75t_$primary_vt
+  }
   report_check_types -max_slew -max_capacitance -violators > $build_dir/${prefix}_drv.rpt
 
   # Rebuffering needs each net's global route, which a session that starts
@@ -201,6 +389,7 @@ if {$step eq "shift"} {
   if {$round eq "last"} {
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 10 -cap_margin 10
+    upsize_slew_drivers $build_dir/${prefix}_shift_upsize.rpt 3 1
     set_case_analysis 1 [get_ports test_mode]
     report_check_types -max_slew -max_capacitance -violators > $build_dir/${prefix}_shift_drv.rpt
   }
