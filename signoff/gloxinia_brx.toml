@@ -93,8 +93,8 @@ from   = ["core_rst_n"]
 reason = "asynchronous core reset, synchronized by two flops at the top"
 
 # scan_in is bounded by set_max_delay in func, so it counts as an
-# asynchronous input there. Three of its bits start the partitions' chains,
-# whose first flops are on the lane clocks.
+# asynchronous input there. Twelve of its bits start the partitions'
+# chains, three in each, on the lane clock or on core_clk (run 018).
 [[crossing]]
 scheme = "other"
 from   = ["scan_in"]
@@ -102,11 +102,9 @@ to     = ["u_lane*.scan_in"]
 reason = "scan data reaches only the scan input of each partition chain's first flop, which scan_en, held at 0 in func, leaves unselected; it moves only in shift, on scan_clk"
 
 # Each lane reset goes through the top to its partition through one port
-# buffer and no flip-flop. The clock tree database of run 014 has only
-# lane_rst_nK, a BUFx4 in the fenced rows and u_laneK/lane_rst_n on these
-# nets, and no later stage adds a flip-flop; no routed database of the top
-# has been read for it yet. The reset scheme wants a flip-flop at the
-# partition pin (run 013).
+# buffer and no flip-flop. The final netlist of run 018, after routing and
+# the ECO, has only lane_rst_nK, one BUFx4 and u_laneK/lane_rst_n on these
+# nets. The reset scheme wants a flip-flop at the partition pin (run 013).
 [[crossing]]
 scheme = "other"
 from   = ["lane_rst_n*"]

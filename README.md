@@ -20,26 +20,23 @@ against the goal of 6,700), 56.8% utilization, setup +10.1 ps and hold
 +14.0 ps in func and +4.3 ps in shift, with the RTL of commit a363702 and
 the flow of commit 8ff7337. Its views now carry the partition's own wires.
 
-The top `gloxinia_brx` is being rebuilt on the closure changes below and
-is not signed off. Run 014 reached global routing, where 21 gcells
-overflowed at `u_lane3`'s west edge. Run 015 widened the gap west of
-`u_lane2` and `u_lane3` to 4.32 um and routed it without overflow, and
-run 016 added blocked fences and a clock balance that settles, but its
-repair after global routing failed to legalize two buffers. Run 017
-(runs/017_top_routed.rst, flow of commits 49b5c94 to 0a4536a) found that failure
-inside `repair_design`, repaired outside the router's incremental mode
-and again inside it on the saved routes (+0.2 ps setup, +10.0 ps hold at
-FF, 0 overflow), and detail routed the top to 1 router violation. Its ECO
-added `core_clk` stages for the branch to `u_lane2`, which came 92 ps
-later on the routed wires than after the tree, and repaired func and
-shift to +0.3 ps setup and +5.7 ps hold at FF (ECO estimates on the
-extracted wires). The ECO's detailed routing then stopped twice on pins
-without access points (DRT-1231) on nets that it had not touched, so run
-017 has no routed ECO database, final stage or sign-off. The last whole sign-off of the top
-is run 013's, which gave SIGNOFF FAIL with 23 checks passed. The block as
-a whole is not signed off.
+The top `gloxinia_brx` is not signed off. Run 018
+(runs/018_top_eco_signoff.rst, flow of commits d4bad18 and e4c83eb on run
+017's routed database) took it through the ECO, fill and GDS to a whole
+`signoff run`: SIGNOFF FAIL with 26 checks passed, among them rtl, crossings,
+drc, lvs, ir (1.93% against 2.5%), clocks and routing (0 router violations;
+it failed only on its stale pending row). Its misses are setup -1.7 ps at
+SS on one path and 9 pins over the slew limit (worst 528.5 ps at two clock
+gates' SE pins). Flat timing on its sign-off outputs measures `core_clk` at
+75.9 ps of skew and 533.7 ps of insertion over all 12,091 sinks (SS), but
+misses setup by 121.7 ps at SS into `u_lane0`'s FFE taps, whose
+unbuffered broadcast wire reaches the partition pin with 1.92 ns of slew,
+and hold by 12.7 ps at FF in shift inside each partition. The partition
+views had no slew limit on their inputs, so the top never repaired those
+wires; they now carry the kit's 320 ps (commit fddbe60), and run 019 is
+rebuilding the top with them. The block as a whole is not signed off.
 
-Changes in runs 014 to 017 of the top, each at the cause that a report
+Changes in runs 014 to 019 of the top, each at the cause that a report
 showed:
 
 - The MAC inputs are registered at the port, with `mac_ready` a
@@ -67,11 +64,17 @@ showed:
   mode, legalizes over the whole die, and repairs again inside it on the
   saved routes (run 017).
 - The ECO adds `core_clk` stages where the extracted wires widen the flat
-  spread over all sinks (142.6 ps at SS on run 017's routed wires,
-  estimated 83.3 ps after nine stages), and routes again the nets of pins
-  that the detailed router finds without access (DRT-1231).
+  spread over all sinks (142.6 ps at SS on run 017's routed wires; 75.9 ps
+  measured flat after nine stages, run 018).
+- The ECO runs in two rounds. The first routes every net again from its
+  guides, which avoids the router's DRT-1231 stops (58 minutes, run 018).
+  The last repairs on those wires, including slew in shift for the nets
+  that are constant in func, sizes up or cuts nets that stay over the
+  slew limit, and reroutes only what it changes (0 router violations).
+- The partition views carry a 320 ps slew limit on their inputs, so that
+  the top repairs the wires into the partitions (run 019).
 
-![Top level of run 017 after detailed routing: partitions, channel and gap buffers, SRAM corner and band](runs/017_top_route.png)
+![Top level of run 018 after the ECO and fill: partitions, channel and gap buffers, SRAM corner and band](runs/018_top_final.png)
 
 The RTL was frozen at commit 476fc1f. The changes since, each with its
 reason in its commit, are the correlator's constant register bits
@@ -89,24 +92,24 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Coefficient loop | at most 12 cycles | 9 | `make check-loop-count` | met |
 | FFE taps | 3 to 7, nearest 24,000 cells | TAPS = 6 | 001 | met |
 | Partition cells | about 24,000 | 22,032 synthesized, 27,411 routed | 014 | met |
-| Top cells | about 15,000, corrected to about 38,000 from the top's synthesis | 37,640 synthesized (partitions and SRAMs left out), 44,434 after the tree | 014 | met against the corrected plan; units in the specification's section 12.3 |
+| Top cells | about 15,000, corrected to about 38,000 from the top's synthesis | 37,640 synthesized (partitions and SRAMs left out), 45,329 placed after the ECO | 014, 018 | met against the corrected plan; units in the specification's section 12.3 |
 | Partition timing, sign-off | setup and hold met | +10.1 ps setup, +14.0 ps hold (func), +4.3 ps (shift) | 014 | met |
 | Top setup at placement, SS | core -50 ps, lane -64 ps | +1.8 ps, +61.0 ps | 014 | met |
-| Top timing after the clock tree | setup and hold met | -0.2 ps setup (2 ends), +5.4 ps hold at FF; run 014: +0.2 ps, +6.1 ps | 016, 014 | open by 0.2 ps; not routed |
-| Top timing, sign-off | setup and hold met | -88.3 ps setup (25 MAC input ends), -7.7 ps hold (shift) | 013 | open |
+| Top timing after the clock tree | setup and hold met | +0.1 ps setup, +8.9 ps hold at FF; run 016: -0.2 ps, +5.4 ps | 019, 016 | met in run 019; not yet routed |
+| Top timing, sign-off | setup and hold met | -1.7 ps setup at SS (1 end), +4.5 ps hold at FF, shift met | 018 | open by 1.7 ps |
 | Top timing at global route | - | +0.2 ps setup, +10.0 ps hold at FF after both repairs (-269.9 ps, 511 ends, before them) | 017 | met at global route |
-| Top routing | routed, no violation | 0 overflow, 1 router violation after detailed routing (M6 spacing at `u_lane3`'s west edge); the ECO's reroute stopped on pins without access (DRT-1231); 19 after run 013's ECO | 017, 013 | open until signed off |
+| Top routing | routed, no violation | 0 overflow; 0 router violations after the ECO's last round | 018 | met (sign-off routing check) |
 | lane_rclk skew and insertion from the pin | 80 ps, 350 ps | 28.0 ps and 253.7 ps (flow report on extracted wires), 21.8 ps and 244.3 ps (sign-off outputs of run 007) | 014, 007 | met in the partition |
-| core_clk skew and insertion | 100 ps, 600 ps | on run 017's extracted wires before the ECO: 142.6 ps over all sinks at SS, latest 547.6 ps; the ECO's estimate after nine stages 83.3 ps; flat on run 013's sign-off outputs: 195.7 ps, 538.9 ps | 017, 013 | open until measured flat on sign-off outputs |
-| Gray pointer delay and bit skew | 700 ps, 150 ps | 179.5 ps, 46.3 ps (read pointer, SS), also in all four places flat | 007, 013, `make gray-bus` | met on run 013 |
-| Flat timing, both modes, SS and FF | met | setup -178.3 ps, hold -53.1 ps at FF (run 013) | 013, `make flat-timing` | open |
+| core_clk skew and insertion | 100 ps, 600 ps | flat over all 12,091 sinks on the sign-off outputs: 75.9 ps and 533.7 ps at SS, 58.9 ps and 340.5 ps at FF | 018, `make clock-tree` | met |
+| Gray pointer delay and bit skew | 700 ps, 150 ps | 188.0 ps, 51.6 ps (read pointer, SS), in all four places flat | 018, `make gray-bus` | met |
+| Flat timing, both modes, SS and FF | met | setup -121.7 ps at SS in func (FFE taps into `u_lane0`); hold -0.5 ps in func and -12.7 ps in shift at FF; shift setup +230.2 ps | 018, `make flat-timing` | open |
 | Channels | at most 12 um | 11.976 and 11.844 um | floorplan of commit ce742d2 | met |
-| Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (014), 76,549.6 um2 (016) | 014, 016 | met, the top not yet routed |
-| Utilization | 58% partition, 52% top | 56.8% routed (014); top 50.2% after the tree (016) | 014, 016 | met in the partition |
+| Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (014), 76,549.6 um2 (018) | 014, 018 | met |
+| Utilization | 58% partition, 52% top | 56.8% routed (014); top 51.1% routed (018) | 014, 018 | met in the partition; top 0.9 points under |
 | SLVT share | at most 32% | 5.0% partition (014); 3.1% top, 4.6% flat (013) | 014, 013, `make slvt-share` | met |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bench of a363702 | met |
 | Line and branch coverage | 90% | 99.52% and 98.04% | bench of a363702 | met, in CI |
-| Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 7.32% and 6.15% at sign-off (013), PSM estimate 1.48% and 1.56% with the new grid | 014, 013 | met in the partition |
+| Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 1.93% at sign-off (7.32% in run 013 before the SRAM straps) | 014, 018 | met |
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` | met, in CI |
 
 What is closed: the specification, interface, integration and review
@@ -122,26 +125,35 @@ simulations), each seen to fail on a bad input.
 
 What is open, with the rows of `signoff/pending`:
 
-- The top of run 017 needs the ECO's detailed routing to complete: it
-  stopped twice with DRT-1231 on pins of nets that the ECO did not touch
-  (runs/017_top_routed.rst). Then final, GDS and a whole sign-off. Until
-  then the
-  top's sign-off figures are run 013's: setup -88.3 ps, hold -7.7 ps in
-  shift, 19 router violations, IR 7.32%, the rtl check (384 registers)
-  and electrical (196 ports without a buffer, 57 pins over the slew
-  limit).
+- Flat timing misses setup by 121.7 ps at SS into `u_lane0`'s FFE taps:
+  the taps, windows and other buses run unbuffered from the corner to all
+  four partitions, and 301 of the 908 partition inputs saw more than
+  320 ps of slew (run 018). The partition views now carry the kit's
+  320 ps limit (commit fddbe60), so that the top's repair buffers these
+  wires. Run 019 rebuilds the top with them and has reached global
+  routing; its detailed routing, ECO and
+  sign-off are next.
+- Flat shift hold misses by 12.7 ps at FF inside each partition, on the
+  capture cycle from `core_acknowledge` into the lane side's
+  synchronizer, whose clock passes the lane root mux about 80 ps later;
+  the partition alone passes by 4.3 ps. It needs a larger shift hold
+  margin in the partition's own repair, which changes its views and
+  reruns the top. Flat func hold misses by 0.5 ps at FF, from `u_lane3`'s
+  `rd_data` into the top.
+- Top sign-off (run 018) misses setup by 1.7 ps on one path and has 9
+  pins over the slew limit, two of them clock gates' SE pins at 528.5 ps;
+  the ECO's cut of such nets now covers the `scan_en` leaf nets (commit
+  e4c83eb, not yet routed). Top utilization is 51.1% against 52%.
 - The tree stage balances the partition branches on placement wires,
   which put `u_lane2`'s pin 92 ps earlier than the routed wires did (run
-  017); the ECO corrects it afterwards with added stages, so the balance
-  itself should measure routed or global-route wires.
+  017); the ECO's clock session corrects it. A trial that balanced on a
+  global route of every net at the tree stage (not landed) predicted
+  `u_lane2`'s pin within 17 ps of the routed figure, but adds about 40
+  minutes to the tree stage and used all eight trunk stages.
 - Global routing of the top spends 36 to 44 minutes in congestion
-  iterations before it ends without overflow (runs 016, 017), and
-  detailed routing takes 94 minutes at 14 threads (run 017).
-- Flat timing and core_clk skew are not yet measured on a routed top's
-  sign-off outputs.
-- The lane resets' crossing entry (scheme "other") has been read on run
-  014's tree database (one port buffer, no flip-flop), not on a routed
-  run.
+  iterations (runs 016, 017), detailed routing 94 minutes at 14 threads
+  (run 017), and each ECO round about an hour of detailed routing (run
+  018).
 - The four-state simulation reads only the outputs, and its elaboration
   defines `SYNTHESIS`, so the RTL's assertions are not in it; they run in
   the Verilator bench (design review case 26).
@@ -188,7 +200,7 @@ four-state simulation, each with its bad-input test.
 
 The flow stages of each level are make targets, for example
 `make lane-place`, `make lane-final lane-gds lane-abstract` and
-`make top-place top-cts top-grt top-grt-repair top-route top-eco top-final top-gds`, each saving a database in
+`make top-place top-cts top-grt top-grt-repair top-route top-eco top-eco-last top-final top-gds`, each saving a database in
 `build/LEVEL/`. A stage reruns when the content of its inputs changes.
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each,
 then the own checks, and last `make handoff`, which builds the views for
