@@ -130,9 +130,9 @@ What is open, with the rows of `signoff/pending`:
   four partitions, and 301 of the 908 partition inputs saw more than
   320 ps of slew (run 018). The partition views now carry the kit's
   320 ps limit (commit fddbe60), so that the top's repair buffers these
-  wires. Run 019 rebuilds the top with them and has reached global
-  routing; its detailed routing, ECO and
-  sign-off are next.
+  wires. Run 019 rebuilds the top with them and has routed globally
+  without overflow (runs/019_top_pin_slew.rst); its repair, detailed
+  routing, ECO and sign-off are next.
 - Flat shift hold misses by 12.7 ps at FF inside each partition, on the
   capture cycle from `core_acknowledge` into the lane side's
   synchronizer, whose clock passes the lane root mux about 80 ps later;
