@@ -6,9 +6,10 @@ LANE_BACKEND := flow/brx_lane/backend_settings.tcl
 LANE_BE_ENV  := $(LANE_ENV) BACKEND_SETTINGS=$(LANE_BACKEND)
 LANE_BE_TCL  := $(LANE_SETTINGS) $(LANE_BACKEND) $(LANE_SDC) $(COMMON_TCL) flow/scripts/report.tcl
 
-.PHONY: lane-cts lane-grt lane-route lane-final lane-gds lane-final-image
+.PHONY: lane-cts lane-grt lane-hold lane-route lane-final lane-gds lane-final-image
 lane-cts:         $(LANE_DIR)/cts.odb
 lane-grt:         $(LANE_DIR)/grt.odb
+lane-hold:        $(LANE_DIR)/hold.odb
 lane-route:       $(LANE_DIR)/route.odb
 lane-final:       $(LANE_DIR)/final.odb
 lane-gds:         $(LANE_DIR)/final.gds
@@ -41,15 +42,34 @@ $(LANE_DIR)/grt.odb: $(LANE_DIR)/grt.sum
 	@cat $(LANE_DIR)/grt.rpt
 
 # ----------------------------------------------------------------------------
+# Shift hold on the crossings
+# ----------------------------------------------------------------------------
+
+# A session for each mode: func lists the crossing ends, and shift puts in
+# the delay cells on the global routes. The check on the extracted wires
+# follows detailed routing.
+$(LANE_DIR)/hold.sum: $(LANE_DIR)/grt.odb flow/brx_lane/shift_hold.tcl $(LANE_BE_TCL) FORCE
+	$(call stamp,)
+
+$(LANE_DIR)/hold.odb: $(LANE_DIR)/hold.sum
+	HOLD_STEP=func $(LANE_BE_ENV) $(OPENROAD) flow/brx_lane/shift_hold.tcl > $(LANE_DIR)/hold_func.log 2>&1
+	HOLD_STEP=shift BRX_MODE=shift CORNERS=FF $(LANE_BE_ENV) $(OPENROAD) flow/brx_lane/shift_hold.tcl > $(LANE_DIR)/hold_shift.log 2>&1
+	@grep -h '^shift_hold' $(LANE_DIR)/hold_func.log $(LANE_DIR)/hold_shift.log
+	@cat $(LANE_DIR)/hold_shift.rpt
+
+# ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-$(LANE_DIR)/route.sum: $(LANE_DIR)/grt.odb flow/scripts/route.tcl $(LANE_BE_TCL) FORCE
+$(LANE_DIR)/route.sum: $(LANE_DIR)/hold.odb flow/scripts/route.tcl flow/brx_lane/shift_hold.tcl $(LANE_BE_TCL) FORCE
 	$(call stamp,)
 
 $(LANE_DIR)/route.odb: $(LANE_DIR)/route.sum
 	$(LANE_BE_ENV) $(OPENROAD) flow/scripts/route.tcl > $(LANE_DIR)/route.log 2>&1
 	@cat $(LANE_DIR)/route.rpt
+	HOLD_STEP=check BRX_MODE=shift CORNERS=FF $(LANE_BE_ENV) $(OPENROAD) flow/brx_lane/shift_hold.tcl > $(LANE_DIR)/hold_check.log 2>&1 \
+	  || { tail -n 5 $(LANE_DIR)/hold_check.log; rm -f $(LANE_DIR)/route.odb; exit 1; }
+	@cat $(LANE_DIR)/hold_check.rpt
 
 # ----------------------------------------------------------------------------
 # Fill and final database

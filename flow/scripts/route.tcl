@@ -7,7 +7,7 @@ source $::env(SETTINGS)
 source $::env(BACKEND_SETTINGS)
 
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/grt.odb
+read_db $build_dir/hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
