@@ -53,8 +53,11 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# Margins and limits
-set eco_hold_margin_ps      5
+# Margins and limits. Hold is repaired to 10 ps, since flat timing read a
+# path from a partition output into the top 5 ps worse than the top's
+# view of it (run 018: u_lane3's rd_data[29] into rd_data[173], -0.5 ps
+# flat at FF after a repair to 5 ps).
+set eco_hold_margin_ps      10
 set eco_guard_ps            100
 set eco_setup_tolerance_ps  0.1
 set eco_route_end_iteration 8
