@@ -43,7 +43,10 @@ foreach inst [$block getInsts] {
 # iterations, the overflow counted from the router's report.
 set route_overflow_limit 40
 grt::set_congestion_iterations 2
-global_route -start_incremental
+# Congestion is allowed in each incremental call, as in the global route
+# stage, so that an overflow is counted rather than ripped up again and
+# again.
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
@@ -51,7 +54,8 @@ if {[catch {detailed_placement -max_displacement {5000 1100}} message]} {
   write_db $build_dir/global_route_repair_failed.odb
   error $message
 }
-global_route -end_incremental -congestion_report_file $build_dir/congestion_global_route_repair.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/congestion_global_route_repair.rpt
 
 set overflow 0
 if {[file exists $build_dir/congestion_global_route_repair.rpt]} {
