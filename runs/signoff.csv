@@ -2,19 +2,19 @@ name,figure,value
 brx_lane,bench_cycles,8025
 brx_lane,bench_simulated_cycles,13390
 brx_lane,bench_words_per_625_cycles,486
-brx_lane,cell_area_um2,3567.8
+brx_lane,cell_area_um2,3568.89
 brx_lane,core_area_um2,6331.22
 brx_lane,die_area_um2,6679.62
 brx_lane,excepted_endpoints,286
 brx_lane,exceptions,15
-brx_lane,hold_slack_ns,0.00431
+brx_lane,hold_slack_ns,0.013976
 brx_lane,max_delays_ns,0.7
 brx_lane,period_ns,1
-brx_lane,power_mw,5.45968
-brx_lane,setup_slack_ns,0.010111
+brx_lane,power_mw,5.46043
+brx_lane,setup_slack_ns,0.007543
 brx_lane,synth_cells,22032
 brx_lane,timed_endpoints,12488
-brx_lane,wire_length_um,103004
+brx_lane,wire_length_um,103062
 gloxinia_brx,bench_cycles,8025
 gloxinia_brx,bench_latency_spread_cycles,0
 gloxinia_brx,bench_marker_latency_cycles,788

@@ -13,12 +13,16 @@ replay SRAMs and one tap store SRAM.
 
 ## Status
 
-The lane partition `brx_lane` is signed off on its closure outline: the
-whole `signoff run` in both modes gave SIGNOFF PASS (27 checks) on the
-routed database and GDS of run 014, 81.648 x 81.810 um (6,679.6 um2
-against the goal of 6,700), 56.8% utilization, setup +10.1 ps and hold
-+14.0 ps in func and +4.3 ps in shift, with the RTL of commit a363702 and
-the flow of commit 8ff7337. Its views now carry the partition's own wires.
+The lane partition `brx_lane` is signed off: the whole `signoff run` in
+both modes gave SIGNOFF PASS (27 checks) on the routed database and GDS
+of run 020 (runs/020_lane_shift_hold.rst, flow of commit f4a88f4, RTL of
+commit a363702), 81.648 x 81.810 um (6,679.6 um2 against the goal of
+6,700), 56.8% utilization, setup +7.5 ps and hold +14.4 ps in func and
++14.0 ps in shift. Run 020 adds delay cells at the ends of the crossings
+from its core tree to its lane tree, which flat timing at the top missed
+in shift by 12.7 ps; with it, no path inside a partition misses flat
+(flat timing of run 018's top with run 020's partition). Its views carry
+the partition's own wires and a 320 ps input slew limit.
 
 The top `gloxinia_brx` is not signed off. Run 018
 (runs/018_top_eco_signoff.rst, flow of commits d4bad18 and e4c83eb on run
@@ -33,8 +37,12 @@ misses setup by 121.7 ps at SS into `u_lane0`'s FFE taps, whose
 unbuffered broadcast wire reaches the partition pin with 1.92 ns of slew,
 and hold by 12.7 ps at FF in shift inside each partition. The partition
 views had no slew limit on their inputs, so the top never repaired those
-wires; they now carry the kit's 320 ps (commit fddbe60), and run 019 is
-rebuilding the top with them. The block as a whole is not signed off.
+wires; they now carry the kit's 320 ps (commit fddbe60). Run 021
+rebuilds the top from synthesis on run 020's views, with the global
+route stage's incremental reroutes allowed to end with congestion
+(commit f519b90; run 019's had run over 80 minutes) and the ECO's hold
+margin at 10 ps (commit 4a57911). The block as a whole is not signed
+off.
 
 Changes in runs 014 to 019 of the top, each at the cause that a report
 showed:
@@ -93,7 +101,7 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | FFE taps | 3 to 7, nearest 24,000 cells | TAPS = 6 | 001 | met |
 | Partition cells | about 24,000 | 22,032 synthesized, 27,411 routed | 014 | met |
 | Top cells | about 15,000, corrected to about 38,000 from the top's synthesis | 37,640 synthesized (partitions and SRAMs left out), 45,329 placed after the ECO | 014, 018 | met against the corrected plan; units in the specification's section 12.3 |
-| Partition timing, sign-off | setup and hold met | +10.1 ps setup, +14.0 ps hold (func), +4.3 ps (shift) | 014 | met |
+| Partition timing, sign-off | setup and hold met | +7.5 ps setup, +14.4 ps hold (func), +14.0 ps (shift) | 020 | met |
 | Top setup at placement, SS | core -50 ps, lane -64 ps | +1.8 ps, +61.0 ps | 014 | met |
 | Top timing after the clock tree | setup and hold met | +0.1 ps setup, +8.9 ps hold at FF; run 016: -0.2 ps, +5.4 ps | 019, 016 | met in run 019; not yet routed |
 | Top timing, sign-off | setup and hold met | -1.7 ps setup at SS (1 end), +4.5 ps hold at FF, shift met | 018 | open by 1.7 ps |
@@ -102,7 +110,7 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | lane_rclk skew and insertion from the pin | 80 ps, 350 ps | 28.0 ps and 253.7 ps (flow report on extracted wires), 21.8 ps and 244.3 ps (sign-off outputs of run 007) | 014, 007 | met in the partition |
 | core_clk skew and insertion | 100 ps, 600 ps | flat over all 12,091 sinks on the sign-off outputs: 75.9 ps and 533.7 ps at SS, 58.9 ps and 340.5 ps at FF | 018, `make clock-tree` | met |
 | Gray pointer delay and bit skew | 700 ps, 150 ps | 188.0 ps, 51.6 ps (read pointer, SS), in all four places flat | 018, `make gray-bus` | met |
-| Flat timing, both modes, SS and FF | met | setup -121.7 ps at SS in func (FFE taps into `u_lane0`); hold -0.5 ps in func and -12.7 ps in shift at FF; shift setup +230.2 ps | 018, `make flat-timing` | open |
+| Flat timing, both modes, SS and FF | met | run 018's top with run 020's partition: setup -123.7 ps at SS in func (FFE taps into `u_lane0`); hold -1.1 ps at FF in func and in shift (`u_lane3`'s `rd_data` into the top; run 018 with run 014's partition: -12.7 ps in shift inside the partitions); shift setup +226.8 ps | 018 and 020, `make flat-timing` | open |
 | Channels | at most 12 um | 11.976 and 11.844 um | floorplan of commit ce742d2 | met |
 | Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (014), 76,549.6 um2 (018) | 014, 018 | met |
 | Utilization | 58% partition, 52% top | 56.8% routed (014); top 51.1% routed (018) | 014, 018 | met in the partition; top 0.9 points under |
@@ -130,16 +138,16 @@ What is open, with the rows of `signoff/pending`:
   four partitions, and 301 of the 908 partition inputs saw more than
   320 ps of slew (run 018). The partition views now carry the kit's
   320 ps limit (commit fddbe60), so that the top's repair buffers these
-  wires. Run 019 rebuilds the top with them and has routed globally
-  without overflow (runs/019_top_pin_slew.rst); its repair, detailed
-  routing, ECO and sign-off are next.
-- Flat shift hold misses by 12.7 ps at FF inside each partition, on the
-  capture cycle from `core_acknowledge` into the lane side's
-  synchronizer, whose clock passes the lane root mux about 80 ps later;
-  the partition alone passes by 4.3 ps. It needs a larger shift hold
-  margin in the partition's own repair, which changes its views and
-  reruns the top. Flat func hold misses by 0.5 ps at FF, from `u_lane3`'s
-  `rd_data` into the top.
+  wires. Run 019 built the top with them to global routing
+  (runs/019_top_pin_slew.rst), where its incremental reroute did not end;
+  run 021 rebuilds it on run 020's views with that fixed, and its
+  detailed routing, ECO and sign-off are next.
+- Flat hold misses by 1.1 ps at FF, in func and in shift, from
+  `u_lane3`'s `rd_data` into the top (run 018's top with run 020's
+  partition). The top's ECO now repairs hold to 10 ps, 5 ps above the gap
+  between flat timing and the top's view of these paths (commit 4a57911,
+  for run 021). The shift hold misses inside the partitions (-12.7 ps in
+  run 018) are gone with run 020's crossing delay cells.
 - Top sign-off (run 018) misses setup by 1.7 ps on one path and has 9
   pins over the slew limit, two of them clock gates' SE pins at 528.5 ps;
   the ECO's cut of such nets now covers the `scan_en` leaf nets (commit
