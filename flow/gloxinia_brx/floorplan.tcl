@@ -294,6 +294,23 @@ set needed_area [expr {(($cell_area + $mac_stage_area_um2) * $growth_allowance +
 set fixed_area  [expr {($die_width - $notch_width) * ($lane_top - $notch_height + $partition_halo_um + $core_margin_um) \
                        + $notch_width * ($partition_halo_um + $core_margin_um) - $halo_area}]
 set fill_rows   [expr {int(ceil(($needed_area - $fixed_area) / $die_width / $row_height))}]
+
+# The rows above round the band up, and the die height snaps up to a row,
+# so the placement area came out above the needed area and the routed
+# utilization under the target (run 018: 51.1% against 52%). The band
+# therefore loses rows until the expected routed utilization, on the same
+# placement area as the report below, reaches the target.
+proc expected_utilization {rows} {
+  global lane_top partition_halo_um row_height core_margin_um die_width notch_width notch_height
+  global halo_area cell_area mac_stage_area_um2 growth_allowance fixed_cell_area
+  set height [snap [expr {$lane_top + $partition_halo_um + $rows * $row_height + $core_margin_um}] $row_height]
+  set area [expr {($die_width - $notch_width) * ($height - $notch_height) \
+                  + $notch_width * ($height - $lane_top) - $halo_area}]
+  return [expr {(($cell_area + $mac_stage_area_um2) * $growth_allowance + $fixed_cell_area) / $area}]
+}
+while {$fill_rows > 1 && [expected_utilization $fill_rows] < $target_utilization} {
+  incr fill_rows -1
+}
 set band_rows   [expr {max($track_rows, $fill_rows)}]
 set band_height [expr {$band_rows * $row_height}]
 set die_height  [snap [expr {$lane_top + $partition_halo_um + $band_height + $core_margin_um}] $row_height]

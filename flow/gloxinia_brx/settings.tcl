@@ -45,14 +45,15 @@ set band_tracks_per_row {M2 6.0 M4 5.625 M6 3.6}
 
 # The band grows beyond its track height when the top's cells need more
 # room. Run 013 grew from 5,640.8 um2 of cells at the floorplan to 6,764.9
-# um2 routed (taps, repair, tree and ECO hold buffers), a factor of 1.20.
+# um2 routed (taps, repair, tree and ECO hold buffers), a factor of 1.20,
+# and run 018 from 5,518.0 to 6,584.3 um2, 1.19 less the fixed cells.
 # The lane port buffers, clock drivers and fence endcaps count at their
 # size. The die rectangle, notch included, is held to the area goal.
 # Placement sits about five points under the routed target, hence the
 # wider margin of the floorplan check.
 set target_utilization  0.52
 set utilization_margin  0.06
-set growth_allowance    1.20
+set growth_allowance    1.19
 set mac_stage_area_um2  0.0
 set die_area_limit_um2  77000.0
 
