@@ -752,6 +752,7 @@ Level               Share    Measured at SS                     Run    Basis
 ``brx_lane``        0.5%     0.22% VDD, 0.25% VSS               014    sign-off
 ``gloxinia_brx``    2.5%     7.32% VDD, 6.15% VSS               013    estimate
 ``gloxinia_brx``    2.5%     1.48% VDD, 1.56% VSS               013    PSM estimate
+``gloxinia_brx``    2.5%     1.93% (worst rail)                 018    estimate
 ==================  =======  =================================  =====  ===========
 
 The top's figure is an estimate. The SRAMs have a typical-only model, and
@@ -761,7 +762,8 @@ drop of run 013 lies at a replay SRAM, most of it in the sparse M8 and M9
 mesh. The third row is a PSM estimate on run 013's routed database with
 the grid of run 014: denser M8 and M9 straps, M5 to M7 straps of the
 SRAMs' own and the feed points above, with the SRAM loads that sign-off
-assumes. No sign-off has measured that grid yet. The
+assumes. The fourth row is the sign-off command's figure on run 018's
+routed top with that grid, which rests on the same SRAM loads. The
 top's sign-off puts the block's power at 98.0 mW at SS (run 013), which
 rests on the same SRAM figures and partition abstracts and is an estimate
 as well.
@@ -769,47 +771,34 @@ as well.
 8. Not signed off
 =================
 
-The partition ``brx_lane`` is signed off (run 014). The top
-``gloxinia_brx`` is not, and the block as a whole is not. Every item still
-open is listed below with its figure and the run that measured it.
+The partition ``brx_lane`` is signed off (run 020: SIGNOFF PASS with 27
+checks). The top ``gloxinia_brx`` is not, and the block as a whole is
+not. Every item still open is listed below with its figure and the run
+that measured it; the same rows are in the sign-off pending list.
 
 ============================  ==========================================================  =====
 Item                          Figure                                                      Run
 ============================  ==========================================================  =====
-``gloxinia_brx:rtl``          384 of 7,600 registers differ, because synthesis removes    013
-                              736 constant ``agree_part`` bits of the correlator and
-                              the ``score_part`` registers that they feed are compared
-                              against free values
-``gloxinia_brx:routing``      19 router violations in the blocked strip beside            013
-                              ``u_lane1``'s east edge (x = 168.18 to 168.59 um), 18
-                              shorts of eight top nets with the top's own blockage and
-                              one M6 spacing
-``gloxinia_brx:ir``           7.32% VDD and 6.15% VSS at SS at a replay SRAM, against     013
-                              2.5% (estimate, section 7.2)
-``gloxinia_brx:slack``        setup -88.3 ps at SS on 25 MAC input paths, whose           013
-                              capturing registers are clocked 74 ps before the mean,
-                              and hold -7.7 ps at SS in ``shift`` on two ``scan_in``
-                              paths
-``gloxinia_brx:electrical``   196 lane ports reach their partition pins with no           013
-                              buffer, and 57 pins exceed the 320 ps slew limit at SS
-                              (worst 407 ps)
-``utilization_gloxinia_brx``  50.2% after the ECO against 52%                             013
-``flat_timing``               flat setup -178.3 ps at SS on ``core_clk`` (``scan_en``     013
-                              into ``u_lane2``) and -173.0 ps on ``lane_rclk2`` from
-                              ``scan_en``, hold -53.1 ps at FF (issue taps into
-                              ``u_lane2``) and -14.4 ps at SS
-``core_clk_skew``             195.7 ps at SS (343.1 to 538.9 ps, latest in ``u_lane2``)   013
-                              and 159.7 ps at FF against 100 ps, insertion 538.9 ps
-                              against 600 ps
+``gloxinia_brx:slack``        setup -1.7 ps at SS on one correlator path                  018
+                              (``delimiter[28]`` to ``agree_part[1210]``) after the
+                              ECO's last round; hold +4.5 ps at FF
+``gloxinia_brx:electrical``   9 pins over the 320 ps slew limit at SS, the worst the SE   018
+                              pins of the correlator's two clock gates at 528.5 ps
+``utilization_gloxinia_brx``  51.1% routed against 52%                                    018
+``flat_timing``               flat setup -123.7 ps at SS in func (FFE taps into           018,
+                              ``u_lane0``, from broadcast wires with up to 1.92 ns of     020
+                              slew at the partition pins), hold -1.1 ps at FF in func
+                              and shift (``u_lane3``'s ``rd_data`` into the top), with
+                              run 020's partition; ``core_clk`` skew and insertion and
+                              the Gray buses pass
 ============================  ==========================================================  =====
 
-The top's runs 014 to 016 carry the fixes for these items: the
-correlator's changing bits only, the registered MAC inputs, the lane port
-buffers, the new ``core_clk`` branches, the denser grid and its feed points
-(section 7.1), the ``scan_en`` constraints of section 3.3, the ECO's
-repairs in both modes, and from run 016 the 4.32 um gap west of
-``u_lane2`` and ``u_lane3`` with blocked fences. Run 016 has a tree-stage
-setup of -0.2 ps and hold of +5.4 ps at FF and global routing without
-overflow, but the repair after global routing failed to legalize two
-buffers, so no top on these changes is detail routed or signed off, and
-the figures above are still run 013's.
+Run 018 passed every other check of the top's sign-off, among them rtl,
+crossings, routing (0 router violations), drc, lvs and static IR drop.
+The fixes for the items above are in the flow: the partition views carry
+a 320 ps input slew limit, so that the top buffers the wires into the
+partitions; the ECO repairs hold to 10 ps and cuts nets over the slew
+limit, the ``scan_en`` leaf nets included; the band is sized to the
+utilization target; and the partition's crossing delay cells (run 020)
+removed the shift hold misses inside the partitions. Run 021 rebuilds
+the top on them and has not yet been signed off.
