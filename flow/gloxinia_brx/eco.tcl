@@ -58,6 +58,10 @@ sta::set_gated_clk_checks_enabled 1
 # view of it (run 018: u_lane3's rd_data[29] into rd_data[173], -0.5 ps
 # flat at FF after a repair to 5 ps).
 set eco_hold_margin_ps      10
+# Setup is repaired to 5 ps, since the reroute after the repair moves the
+# wires that it timed: run 018's last round repaired to 0 and signed off
+# at -1.7 ps on one correlator path.
+set eco_setup_margin_ps     5
 set eco_guard_ps            100
 set eco_setup_tolerance_ps  0.1
 set eco_route_end_iteration 8
@@ -351,7 +355,7 @@ if {$step eq "func"} {
   # from the routed database does not hold (RSZ-0074), so setup is repaired
   # by sizing and threshold swaps only. Sizing runs first because it can
   # speed up a path past its hold, and hold repair then keeps to setup.
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 \
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes 10 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
   repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 10
 
