@@ -23,17 +23,17 @@ one per 40 x 40 um.
 The block's database is a rectangle with the notch blocked for placement
 and on every metal layer. The notch is two partitions and one channel wide
 and high (2 x 81.648 um + 12 um = 175.3 um), rounded down to the 0.054 um
-site in x and the 0.27 um row in y. The outline of the run 016 floorplan is
+site in x and the 0.27 um row in y. The outline of the run 021 floorplan is
 given below. Coordinates are in um from the block origin, which is the
 lower-left corner of the bounding box and of the notch.
 
 ==============  ==================  ===================
 Shape           Size (um)           Lower-left (um)
 ==============  ==================  ===================
-Bounding box    261.306 x 292.950   0, 0
+Bounding box    261.306 x 292.140   0, 0
 Notch           175.284 x 175.500   0, 0
 East arm        86.022 x 175.500    175.284, 0
-North arm       261.306 x 117.450   0, 175.500
+North arm       261.306 x 116.640   0, 175.500
 ==============  ==================  ===================
 
 LEF cannot give a macro an L-shaped SIZE. The ASAP7 technology LEF leaves
