@@ -156,22 +156,27 @@ set repair_route_iterations 2
 grt::set_congestion_iterations $repair_route_iterations
 write_db $build_dir/global_route_unrepaired.odb
 
-# The router takes -allow_congestion from each call, and without it the
-# end of incremental mode, on any overflow, rips up and reroutes every net
-# through an overflowing gcell, up to 31 times over. In run 019 that ran
+# The router takes -allow_congestion and -congestion_iterations from each
+# call, with 50 iterations when none is given, so the setting above held
+# for no incremental call. Without -allow_congestion the end of
+# incremental mode, on any overflow, rips up and reroutes every net
+# through an overflowing gcell, up to 31 times over; in run 019 that ran
 # single-threaded for over 80 minutes after the first legalization
 # (FastRouteCore::mazeRouteMSMD under GlobalRouter::updateDirtyRoutes, read
-# from the running process). The incremental calls therefore allow
-# congestion, and the overflow left is counted from the report and limited
-# as after the first route.
+# from the running process). With it alone, run 021's first end of
+# incremental mode was still in the maze router after 8 minutes, on up to
+# 50 congestion iterations. The incremental calls therefore allow
+# congestion with the repair's iterations, and the overflow left is
+# counted from the report and limited as after the first route.
 proc legalize_and_reroute {build_dir label} {
+  global repair_route_iterations
   report_cells_on_obstructions $label
-  global_route -start_incremental -allow_congestion
+  global_route -start_incremental -allow_congestion -congestion_iterations $repair_route_iterations
   if {[catch {detailed_placement -max_displacement {5000 1100}} message]} {
     write_db $build_dir/global_route_failed.odb
     error $message
   }
-  global_route -end_incremental -allow_congestion \
+  global_route -end_incremental -allow_congestion -congestion_iterations $repair_route_iterations \
     -congestion_report_file $build_dir/congestion_$label.rpt
   set overflow 0
   if {[file exists $build_dir/congestion_$label.rpt]} {

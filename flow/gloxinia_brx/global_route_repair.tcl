@@ -43,10 +43,11 @@ foreach inst [$block getInsts] {
 # iterations, the overflow counted from the router's report.
 set route_overflow_limit 40
 grt::set_congestion_iterations 2
-# Congestion is allowed in each incremental call, as in the global route
-# stage, so that an overflow is counted rather than ripped up again and
-# again.
-global_route -start_incremental -allow_congestion
+# Congestion is allowed in each incremental call, with two congestion
+# iterations given to the call itself (the router resets them to 50 on
+# every call without the option), as in the global route stage, so that
+# an overflow is counted rather than ripped up again and again.
+global_route -start_incremental -allow_congestion -congestion_iterations 2
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
@@ -54,7 +55,7 @@ if {[catch {detailed_placement -max_displacement {5000 1100}} message]} {
   write_db $build_dir/global_route_repair_failed.odb
   error $message
 }
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental -allow_congestion -congestion_iterations 2 \
   -congestion_report_file $build_dir/congestion_global_route_repair.rpt
 
 set overflow 0
