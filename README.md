@@ -38,14 +38,17 @@ unbuffered broadcast wire reaches the partition pin with 1.92 ns of slew,
 and hold by 12.7 ps at FF in shift inside each partition. The partition
 views had no slew limit on their inputs, so the top never repaired those
 wires; they now carry the kit's 320 ps (commit fddbe60). Run 021
-rebuilds the top from synthesis on run 020's views, with the global
-route stage's incremental reroutes allowed to end with congestion
-(commit f519b90; run 019's had run over 80 minutes) and the ECO's hold
-margin at 10 ps (commit 4a57911). The block as a whole is not signed
-off.
+(runs/021_top_rebuild.rst, flow of commit 8f08f12) rebuilds the top from
+synthesis on run 020's views, with the band sized to 52% (112 rows) and
+the global route stage's incremental reroutes bounded (run 019's had run
+over 80 minutes; run 021's whole stage took 82 minutes). On the global
+routes after both repair stages it reads setup -0.2 ps at SS on one end,
+hold +10.0 ps at FF, no overflow, no partition pin over the slew limit
+and 52.3% utilization. Its detailed routing, ECO (now to 10 ps of hold
+and 5 ps of setup), fill, GDS and sign-off have not been run. The block
+as a whole is not signed off.
 
-Changes in runs 014 to 019 of the top, each at the cause that a report
-showed:
+Changes in runs 014 to 021, each at the cause that a report showed:
 
 - The MAC inputs are registered at the port, with `mac_ready` a
   flip-flop (RTL change after freeze, commits b467d83 and 6b9e1ec, with
@@ -81,6 +84,15 @@ showed:
   slew limit, and reroutes only what it changes (0 router violations).
 - The partition views carry a 320 ps slew limit on their inputs, so that
   the top repairs the wires into the partitions (run 019).
+- The partition puts delay cells at the ends of its crossings from the
+  core tree to the lane tree, which are hold paths in shift (run 020).
+- The top's incremental global routes allow congestion and run two
+  congestion iterations, given to each call, since the router resets
+  both on every call (run 019's reroute had run over 80 minutes).
+- The band is sized so that the expected routed utilization reaches 52%
+  (112 rows instead of 115, run 021's floorplan).
+- The ECO repairs hold to 10 ps and setup to 5 ps, above the gaps seen
+  between its repair and the flat and signed-off figures (run 018).
 
 ![Top level of run 018 after the ECO and fill: partitions, channel and gap buffers, SRAM corner and band](runs/018_top_final.png)
 
@@ -103,17 +115,17 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Top cells | about 15,000, corrected to about 38,000 from the top's synthesis | 37,640 synthesized (partitions and SRAMs left out), 45,329 placed after the ECO | 014, 018 | met against the corrected plan; units in the specification's section 12.3 |
 | Partition timing, sign-off | setup and hold met | +7.5 ps setup, +14.4 ps hold (func), +14.0 ps (shift) | 020 | met |
 | Top setup at placement, SS | core -50 ps, lane -64 ps | +1.8 ps, +61.0 ps | 014 | met |
-| Top timing after the clock tree | setup and hold met | +0.1 ps setup, +8.9 ps hold at FF; run 016: -0.2 ps, +5.4 ps | 019, 016 | met in run 019; not yet routed |
+| Top timing after the clock tree | setup and hold met | +0.4 ps setup, +7.4 ps hold at FF; run 019: +0.1 ps, +8.9 ps | 021, 019 | met |
 | Top timing, sign-off | setup and hold met | -1.7 ps setup at SS (1 end), +4.5 ps hold at FF, shift met | 018 | open by 1.7 ps |
-| Top timing at global route | - | +0.2 ps setup, +10.0 ps hold at FF after both repairs (-269.9 ps, 511 ends, before them) | 017 | met at global route |
+| Top timing at global route | - | -0.2 ps setup (1 end), +10.0 ps hold at FF after both repairs (-116.6 ps, 457 ends, before them); run 017: +0.2 ps, +10.0 ps | 021, 017 | 0.2 ps short at global route; not yet routed |
 | Top routing | routed, no violation | 0 overflow; 0 router violations after the ECO's last round | 018 | met (sign-off routing check) |
 | lane_rclk skew and insertion from the pin | 80 ps, 350 ps | 28.0 ps and 253.7 ps (flow report on extracted wires), 21.8 ps and 244.3 ps (sign-off outputs of run 007) | 014, 007 | met in the partition |
 | core_clk skew and insertion | 100 ps, 600 ps | flat over all 12,091 sinks on the sign-off outputs: 75.9 ps and 533.7 ps at SS, 58.9 ps and 340.5 ps at FF | 018, `make clock-tree` | met |
 | Gray pointer delay and bit skew | 700 ps, 150 ps | 188.0 ps, 51.6 ps (read pointer, SS), in all four places flat | 018, `make gray-bus` | met |
 | Flat timing, both modes, SS and FF | met | run 018's top with run 020's partition: setup -123.7 ps at SS in func (FFE taps into `u_lane0`); hold -1.1 ps at FF in func and in shift (`u_lane3`'s `rd_data` into the top; run 018 with run 014's partition: -12.7 ps in shift inside the partitions); shift setup +226.8 ps | 018 and 020, `make flat-timing` | open |
 | Channels | at most 12 um | 11.976 and 11.844 um | floorplan of commit ce742d2 | met |
-| Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (014), 76,549.6 um2 (018) | 014, 018 | met |
-| Utilization | 58% partition, 52% top | 56.8% routed (014); top 51.1% routed (018) | 014, 018 | met in the partition; top 0.9 points under |
+| Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (020), 76,549.6 um2 (018); 76,337.9 um2 from run 021's floorplan | 020, 018, 021 | met |
+| Utilization | 58% partition, 52% top | 56.8% routed (020); top 51.1% routed (018), 52.3% on run 021's global routes with the band at 112 rows | 020, 018, 021 | met in the partition; top met at global route in run 021, not yet routed |
 | SLVT share | at most 32% | 5.0% partition (014); 3.1% top, 4.6% flat (013) | 014, 013, `make slvt-share` | met |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bench of a363702 | met |
 | Line and branch coverage | 90% | 99.52% and 98.04% | bench of a363702 | met, in CI |
@@ -140,8 +152,9 @@ What is open, with the rows of `signoff/pending`:
   320 ps limit (commit fddbe60), so that the top's repair buffers these
   wires. Run 019 built the top with them to global routing
   (runs/019_top_pin_slew.rst), where its incremental reroute did not end;
-  run 021 rebuilds it on run 020's views with that fixed, and its
-  detailed routing, ECO and sign-off are next.
+  run 021 rebuilds it on run 020's views with that fixed and has no
+  partition pin over the limit on its global routes; its detailed
+  routing, ECO and sign-off are next.
 - Flat hold misses by 1.1 ps at FF, in func and in shift, from
   `u_lane3`'s `rd_data` into the top (run 018's top with run 020's
   partition). The top's ECO now repairs hold to 10 ps, 5 ps above the gap
@@ -151,7 +164,9 @@ What is open, with the rows of `signoff/pending`:
 - Top sign-off (run 018) misses setup by 1.7 ps on one path and has 9
   pins over the slew limit, two of them clock gates' SE pins at 528.5 ps;
   the ECO's cut of such nets now covers the `scan_en` leaf nets (commit
-  e4c83eb, not yet routed). Top utilization is 51.1% against 52%.
+  e4c83eb, not yet routed), and the ECO now repairs setup to 5 ps
+  (commit 8cd266d). Top utilization is 51.1% against 52% in run 018;
+  run 021's band gives 52.3% on its global routes.
 - The tree stage balances the partition branches on placement wires,
   which put `u_lane2`'s pin 92 ps earlier than the routed wires did (run
   017); the ECO's clock session corrects it. A trial that balanced on a
@@ -159,9 +174,11 @@ What is open, with the rows of `signoff/pending`:
   `u_lane2`'s pin within 17 ps of the routed figure, but adds about 40
   minutes to the tree stage and used all eight trunk stages.
 - Global routing of the top spends 36 to 44 minutes in congestion
-  iterations (runs 016, 017), detailed routing 94 minutes at 14 threads
-  (run 017), and each ECO round about an hour of detailed routing (run
-  018).
+  iterations (runs 016, 017, 021) and the whole stage 82 minutes in run
+  021, detailed routing 94 minutes at 14 threads (run 017), and each ECO
+  round about an hour of detailed routing (run 018), so a top run from
+  synthesis to sign-off takes longer than one working session and a
+  clean-checkout `make signoff` has to resume from its build folder.
 - The four-state simulation reads only the outputs, and its elaboration
   defines `SYNTHESIS`, so the RTL's assertions are not in it; they run in
   the Verilator bench (design review case 26).
