@@ -104,11 +104,13 @@ nets, which are constant in func and which the ECO's last round repairs
 in shift); the worst functional pin is ``place10860/A`` at 948 ps. The ECO
 repairs slew again on the extracted wires.
 
-Detailed routing started at 19:48 at 14 threads and was stopped when
-this record was written, before its first iteration ended.
+Detailed routing started at 19:48 at 14 threads and was stopped 12
+minutes later, before its first iteration ended, since it could not end
+within this working session; the next run of ``make top-route`` starts
+it again from the saved global routes.
 
-What was not run: detailed routing, the ECO, fill, GDS, sign-off and the
-flat scripts of this run.
+What was not run: a whole detailed route, the ECO, fill, GDS, sign-off
+and the flat scripts of this run.
 
 The picture shows the placed top after both repair stages, drawn from
 its database by ``flow/scripts/write_def.tcl`` and

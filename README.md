@@ -44,8 +44,9 @@ the global route stage's incremental reroutes bounded (run 019's had run
 over 80 minutes; run 021's whole stage took 82 minutes). On the global
 routes after both repair stages it reads setup -0.2 ps at SS on one end,
 hold +10.0 ps at FF, no overflow, no partition pin over the slew limit
-and 52.3% utilization. Its detailed routing, ECO (now to 10 ps of hold
-and 5 ps of setup), fill, GDS and sign-off have not been run. The block
+and 52.3% utilization. Its detailed routing was started and stopped
+after 12 minutes, so it has no routed database; the ECO (now to 10 ps of
+hold and 5 ps of setup), fill, GDS and sign-off have not been run. The block
 as a whole is not signed off.
 
 Changes in runs 014 to 021, each at the cause that a report showed:
