@@ -753,6 +753,7 @@ Level               Share    Measured at SS                     Run    Basis
 ``gloxinia_brx``    2.5%     7.32% VDD, 6.15% VSS               013    estimate
 ``gloxinia_brx``    2.5%     1.48% VDD, 1.56% VSS               013    PSM estimate
 ``gloxinia_brx``    2.5%     1.93% (worst rail)                 018    estimate
+``gloxinia_brx``    2.5%     1.88% VDD, 1.64% VSS               021    estimate
 ==================  =======  =================================  =====  ===========
 
 The top's figure is an estimate. The SRAMs have a typical-only model, and
@@ -763,7 +764,8 @@ mesh. The third row is a PSM estimate on run 013's routed database with
 the grid of run 014: denser M8 and M9 straps, M5 to M7 straps of the
 SRAMs' own and the feed points above, with the SRAM loads that sign-off
 assumes. The fourth row is the sign-off command's figure on run 018's
-routed top with that grid, which rests on the same SRAM loads. The
+routed top with that grid, and the fifth its figure on run 021's,
+which rest on the same SRAM loads. The
 top's sign-off puts the block's power at 98.0 mW at SS (run 013), which
 rests on the same SRAM figures and partition abstracts and is an estimate
 as well.
@@ -779,26 +781,20 @@ that measured it; the same rows are in the sign-off pending list.
 ============================  ==========================================================  =====
 Item                          Figure                                                      Run
 ============================  ==========================================================  =====
-``gloxinia_brx:slack``        setup -1.7 ps at SS on one correlator path                  018
-                              (``delimiter[28]`` to ``agree_part[1210]``) after the
-                              ECO's last round; hold +4.5 ps at FF
-``gloxinia_brx:electrical``   9 pins over the 320 ps slew limit at SS, the worst the SE   018
-                              pins of the correlator's two clock gates at 528.5 ps
-``utilization_gloxinia_brx``  51.1% routed against 52%                                    018
-``flat_timing``               flat setup -123.7 ps at SS in func (FFE taps into           018,
-                              ``u_lane0``, from broadcast wires with up to 1.92 ns of     020
-                              slew at the partition pins), hold -1.1 ps at FF in func
-                              and shift (``u_lane3``'s ``rd_data`` into the top), with
-                              run 020's partition; ``core_clk`` skew and insertion and
-                              the Gray buses pass
+``gloxinia_brx:electrical``   2 pins over the 320 ps slew limit in both modes at every    021
+                              corner: 509.9 ps at SS on a partition output net that runs
+                              233 um round ``u_lane3`` to a buffer of the last ECO
+                              round, and 363.2 ps on the SE pin of the correlator's
+                              clock gate ``u_gate``, 130 um from its ``scan_en`` leaf
 ============================  ==========================================================  =====
 
-Run 018 passed every other check of the top's sign-off, among them rtl,
-crossings, routing (0 router violations), drc, lvs and static IR drop.
-The fixes for the items above are in the flow: the partition views carry
-a 320 ps input slew limit, so that the top buffers the wires into the
-partitions; the ECO repairs hold to 10 ps and cuts nets over the slew
-limit, the ``scan_en`` leaf nets included; the band is sized to the
-utilization target; and the partition's crossing delay cells (run 020)
-removed the shift hold misses inside the partitions. Run 021 rebuilds
-the top on them and has not yet been signed off.
+Run 021 passed every other check of the top's sign-off (27 checks), among
+them slack (setup +6.7 ps at SS, hold +9.9 ps at FF), rtl, crossings,
+routing (0 router violations), drc, lvs, static IR drop and the die area
+goal, and its utilization is 52.5%. Flat timing on its sign-off outputs,
+with all four placements of run 020's partition, passes in both modes at
+SS and FF (setup +6.7 ps, hold +8.7 ps), as do ``core_clk`` skew and
+insertion (70.9 ps and 526.1 ps at SS) and the Gray buses. The two slew
+pins come from nets that the last ECO round changed or judged before its
+reroute; a slew stage after that round cuts such nets halfway along their
+routed wire, and its database has not yet been signed off.

@@ -21,33 +21,31 @@ commit a363702), 81.648 x 81.810 um (6,679.6 um2 against the goal of
 +14.0 ps in shift. Run 020 adds delay cells at the ends of the crossings
 from its core tree to its lane tree, which flat timing at the top missed
 in shift by 12.7 ps; with it, no path inside a partition misses flat
-(flat timing of run 018's top with run 020's partition). Its views carry
+(flat timing of run 021's top with run 020's partition). Its views carry
 the partition's own wires and a 320 ps input slew limit.
 
-The top `gloxinia_brx` is not signed off. Run 018
-(runs/018_top_eco_signoff.rst, flow of commits d4bad18 and e4c83eb on run
-017's routed database) took it through the ECO, fill and GDS to a whole
-`signoff run`: SIGNOFF FAIL with 26 checks passed, among them rtl, crossings,
-drc, lvs, ir (1.93% against 2.5%), clocks and routing (0 router violations;
-it failed only on its stale pending row). Its misses are setup -1.7 ps at
-SS on one path and 9 pins over the slew limit (worst 528.5 ps at two clock
-gates' SE pins). Flat timing on its sign-off outputs measures `core_clk` at
-75.9 ps of skew and 533.7 ps of insertion over all 12,091 sinks (SS), but
-misses setup by 121.7 ps at SS into `u_lane0`'s FFE taps, whose
-unbuffered broadcast wire reaches the partition pin with 1.92 ns of slew,
-and hold by 12.7 ps at FF in shift inside each partition. The partition
-views had no slew limit on their inputs, so the top never repaired those
-wires; they now carry the kit's 320 ps (commit fddbe60). Run 021
-(runs/021_top_rebuild.rst, flow of commit 8f08f12) rebuilds the top from
-synthesis on run 020's views, with the band sized to 52% (112 rows) and
-the global route stage's incremental reroutes bounded (run 019's had run
-over 80 minutes; run 021's whole stage took 82 minutes). On the global
-routes after both repair stages it reads setup -0.2 ps at SS on one end,
-hold +10.0 ps at FF, no overflow, no partition pin over the slew limit
-and 52.3% utilization. Its detailed routing was started and stopped
-after 12 minutes, so it has no routed database; the ECO (now to 10 ps of
-hold and 5 ps of setup), fill, GDS and sign-off have not been run. The block
-as a whole is not signed off.
+The top `gloxinia_brx` is not signed off, by two pins over the slew
+limit. Run 021 (runs/021_top_rebuild.rst; flow of commit 8f08f12 to
+detailed routing, the ECO of commit 1a63222) rebuilt it from synthesis on
+run 020's partition views, with the band sized to 52% (112 rows), routed
+it in 63 minutes, took it through the ECO's two rounds to 0 router
+violations, fill and GDS, and ran the whole `signoff run`: SIGNOFF FAIL
+with 27 checks passed, among them slack (setup +6.7 ps at SS, hold
++9.9 ps at FF), rtl, crossings, drc, lvs, routing, ir (1.88% against
+2.5%), clocks, mutants and the die area goal (76,338 um2). Slack failed
+only on its stale pending row. Electrical is open on two pins over the
+320 ps limit: a partition output net that runs 233 um round `u_lane3` to
+a buffer that the last ECO round placed on a Steiner estimate (510 ps),
+and a clock gate's SE pin 130 um from its `scan_en` leaf (363 ps). Both
+nets were changed or judged before the last round's reroute, so a slew
+stage after that round now cuts each net halfway along its routed wire
+(`top-eco-slew`, commit d76209c); its database has not been
+signed off. Flat timing on run 021's sign-off outputs with all four
+placements of run 020's partition passes in both modes at SS and FF:
+setup +6.7 ps, hold +8.7 ps (func), shift setup +307.6 ps, `core_clk`
+skew 70.9 ps and insertion 526.1 ps at SS over all sinks. Run 018's flat
+setup miss of -123.7 ps into the FFE taps is gone with the partition
+views' 320 ps input slew limit.
 
 Changes in runs 014 to 021, each at the cause that a report showed:
 
@@ -93,9 +91,12 @@ Changes in runs 014 to 021, each at the cause that a report showed:
 - The band is sized so that the expected routed utilization reaches 52%
   (112 rows instead of 115, run 021's floorplan).
 - The ECO repairs hold to 10 ps and setup to 5 ps, above the gaps seen
-  between its repair and the flat and signed-off figures (run 018).
+  between its repair and the flat and signed-off figures (run 018); run
+  021 signed off slack at +6.7 ps and +9.9 ps with them.
+- A slew stage after the last ECO round cuts the nets that its reroute
+  left over the slew limit halfway along their routed wire (run 021).
 
-![Top level of run 018 after the ECO and fill: partitions, channel and gap buffers, SRAM corner and band](runs/018_top_final.png)
+![Top level of run 021 after the ECO and fill: partitions, channel and gap buffers, SRAM corner and band](runs/021_top_final.png)
 
 The RTL was frozen at commit 476fc1f. The changes since, each with its
 reason in its commit, are the correlator's constant register bits
@@ -113,24 +114,25 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Coefficient loop | at most 12 cycles | 9 | `make check-loop-count` | met |
 | FFE taps | 3 to 7, nearest 24,000 cells | TAPS = 6 | 001 | met |
 | Partition cells | about 24,000 | 22,032 synthesized, 27,411 routed | 014 | met |
-| Top cells | about 15,000, corrected to about 38,000 from the top's synthesis | 37,640 synthesized (partitions and SRAMs left out), 45,329 placed after the ECO | 014, 018 | met against the corrected plan; units in the specification's section 12.3 |
+| Top cells | about 15,000, corrected to about 38,000 from the top's synthesis | 37,640 synthesized (partitions and SRAMs left out), 45,917 placed after the ECO | 021 | met against the corrected plan; units in the specification's section 12.3 |
 | Partition timing, sign-off | setup and hold met | +7.5 ps setup, +14.4 ps hold (func), +14.0 ps (shift) | 020 | met |
 | Top setup at placement, SS | core -50 ps, lane -64 ps | +1.8 ps, +61.0 ps | 014 | met |
 | Top timing after the clock tree | setup and hold met | +0.4 ps setup, +7.4 ps hold at FF; run 019: +0.1 ps, +8.9 ps | 021, 019 | met |
-| Top timing, sign-off | setup and hold met | -1.7 ps setup at SS (1 end), +4.5 ps hold at FF, shift met | 018 | open by 1.7 ps |
-| Top timing at global route | - | -0.2 ps setup (1 end), +10.0 ps hold at FF after both repairs (-116.6 ps, 457 ends, before them); run 017: +0.2 ps, +10.0 ps | 021, 017 | 0.2 ps short at global route; not yet routed |
-| Top routing | routed, no violation | 0 overflow; 0 router violations after the ECO's last round | 018 | met (sign-off routing check) |
+| Top timing, sign-off | setup and hold met | +6.7 ps setup at SS, +9.9 ps hold at FF, shift met (run 018: -1.7 ps) | 021 (ECO of 1a63222) | met (sign-off slack check) |
+| Top slew, sign-off | 320 ps | 2 pins over: 509.9 ps and 363.2 ps at SS (run 018: 9 pins, 528.5 ps) | 021 | open; slew stage after the ECO not yet signed off |
+| Top timing at global route | - | -0.2 ps setup (1 end), +10.0 ps hold at FF after both repairs (-116.6 ps, 457 ends, before them); run 017: +0.2 ps, +10.0 ps | 021, 017 | closed by the ECO |
+| Top routing | routed, no violation | 0 overflow; 25 router violations after detailed routing, 0 after the ECO's last round | 021 | met (sign-off routing check) |
 | lane_rclk skew and insertion from the pin | 80 ps, 350 ps | 28.0 ps and 253.7 ps (flow report on extracted wires), 21.8 ps and 244.3 ps (sign-off outputs of run 007) | 014, 007 | met in the partition |
-| core_clk skew and insertion | 100 ps, 600 ps | flat over all 12,091 sinks on the sign-off outputs: 75.9 ps and 533.7 ps at SS, 58.9 ps and 340.5 ps at FF | 018, `make clock-tree` | met |
-| Gray pointer delay and bit skew | 700 ps, 150 ps | 188.0 ps, 51.6 ps (read pointer, SS), in all four places flat | 018, `make gray-bus` | met |
-| Flat timing, both modes, SS and FF | met | run 018's top with run 020's partition: setup -123.7 ps at SS in func (FFE taps into `u_lane0`); hold -1.1 ps at FF in func and in shift (`u_lane3`'s `rd_data` into the top; run 018 with run 014's partition: -12.7 ps in shift inside the partitions); shift setup +226.8 ps | 018 and 020, `make flat-timing` | open |
+| core_clk skew and insertion | 100 ps, 600 ps | flat over all sinks on the sign-off outputs: 70.9 ps and 526.1 ps at SS, 65.0 ps and 340.7 ps at FF | 021, `make clock-tree` | met |
+| Gray pointer delay and bit skew | 700 ps, 150 ps | 232.6 ps (read pointer), 42.9 ps (write pointer), SS, in all four places flat | 021, `make gray-bus` | met |
+| Flat timing, both modes, SS and FF | met | run 021's top with run 020's partition: setup +6.7 ps at SS, hold +8.7 ps at FF (func); shift setup +307.6 ps, hold +8.7 ps (run 018's top: setup -123.7 ps, hold -1.1 ps) | 021 and 020, `make flat-timing` | met |
 | Channels | at most 12 um | 11.976 and 11.844 um | floorplan of commit ce742d2 | met |
-| Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (020), 76,549.6 um2 (018); 76,337.9 um2 from run 021's floorplan | 020, 018, 021 | met |
-| Utilization | 58% partition, 52% top | 56.8% routed (020); top 51.1% routed (018), 52.3% on run 021's global routes with the band at 112 rows | 020, 018, 021 | met in the partition; top met at global route in run 021, not yet routed |
-| SLVT share | at most 32% | 5.0% partition (014); 3.1% top, 4.6% flat (013) | 014, 013, `make slvt-share` | met |
+| Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (020), 76,338 um2 (021) | 020, 021 | met (sign-off goals check) |
+| Utilization | 58% partition, 52% top | 56.8% routed (020); top 52.5% routed with the band at 112 rows (021; 51.1% in run 018) | 020, 021 | met |
+| SLVT share | at most 32% | 5.0% partition; 3.3% top, 4.5% flat | 020, 021, `make slvt-share` | met |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bench of a363702 | met |
 | Line and branch coverage | 90% | 99.52% and 98.04% | bench of a363702 | met, in CI |
-| Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 1.93% at sign-off (7.32% in run 013 before the SRAM straps) | 014, 018 | met |
+| Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 1.88% VDD, 1.64% VSS at sign-off (7.32% in run 013 before the SRAM straps) | 014, 021 | met |
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` | met, in CI |
 
 What is closed: the specification, interface, integration and review
@@ -146,28 +148,14 @@ simulations), each seen to fail on a bad input.
 
 What is open, with the rows of `signoff/pending`:
 
-- Flat timing misses setup by 121.7 ps at SS into `u_lane0`'s FFE taps:
-  the taps, windows and other buses run unbuffered from the corner to all
-  four partitions, and 301 of the 908 partition inputs saw more than
-  320 ps of slew (run 018). The partition views now carry the kit's
-  320 ps limit (commit fddbe60), so that the top's repair buffers these
-  wires. Run 019 built the top with them to global routing
-  (runs/019_top_pin_slew.rst), where its incremental reroute did not end;
-  run 021 rebuilds it on run 020's views with that fixed and has no
-  partition pin over the limit on its global routes; its detailed
-  routing, ECO and sign-off are next.
-- Flat hold misses by 1.1 ps at FF, in func and in shift, from
-  `u_lane3`'s `rd_data` into the top (run 018's top with run 020's
-  partition). The top's ECO now repairs hold to 10 ps, 5 ps above the gap
-  between flat timing and the top's view of these paths (commit 4a57911,
-  for run 021). The shift hold misses inside the partitions (-12.7 ps in
-  run 018) are gone with run 020's crossing delay cells.
-- Top sign-off (run 018) misses setup by 1.7 ps on one path and has 9
-  pins over the slew limit, two of them clock gates' SE pins at 528.5 ps;
-  the ECO's cut of such nets now covers the `scan_en` leaf nets (commit
-  e4c83eb, not yet routed), and the ECO now repairs setup to 5 ps
-  (commit 8cd266d). Top utilization is 51.1% against 52% in run 018;
-  run 021's band gives 52.3% on its global routes.
+- Top electrical (the only row of `signoff/pending`): two pins over the
+  320 ps slew limit in run 021, in both modes and at every corner
+  (509.9 ps and 363.2 ps at SS). Their nets were changed or judged before
+  the last ECO round's reroute. The slew stage `top-eco-slew` after that
+  round reads them on its extracted wires and cuts each net halfway along
+  its routed wire; on run 021 its edit session found exactly these two
+  pins and added two buffers. Its reroute, fill, GDS and sign-off are
+  next (about 1.5 hours with the sign-off).
 - The tree stage balances the partition branches on placement wires,
   which put `u_lane2`'s pin 92 ps earlier than the routed wires did (run
   017); the ECO's clock session corrects it. A trial that balanced on a
@@ -176,8 +164,9 @@ What is open, with the rows of `signoff/pending`:
   minutes to the tree stage and used all eight trunk stages.
 - Global routing of the top spends 36 to 44 minutes in congestion
   iterations (runs 016, 017, 021) and the whole stage 82 minutes in run
-  021, detailed routing 94 minutes at 14 threads (run 017), and each ECO
-  round about an hour of detailed routing (run 018), so a top run from
+  021, detailed routing 63 to 94 minutes at 14 threads (runs 021 and
+  017), and each ECO round about an hour of detailed routing (runs 018
+  and 021), so a top run from
   synthesis to sign-off takes longer than one working session and a
   clean-checkout `make signoff` has to resume from its build folder.
 - The four-state simulation reads only the outputs, and its elaboration
