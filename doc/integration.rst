@@ -781,20 +781,20 @@ that measured it; the same rows are in the sign-off pending list.
 ============================  ==========================================================  =====
 Item                          Figure                                                      Run
 ============================  ==========================================================  =====
-``gloxinia_brx:electrical``   2 pins over the 320 ps slew limit in both modes at every    021
-                              corner: 509.9 ps at SS on a partition output net that runs
-                              233 um round ``u_lane3`` to a buffer of the last ECO
-                              round, and 363.2 ps on the SE pin of the correlator's
-                              clock gate ``u_gate``, 130 um from its ``scan_en`` leaf
+``gloxinia_brx:electrical``   1 pin over the 320 ps slew limit at SS (TT and FF within     021
+                              it): 331.4 ps at a buffer's input on a ``u_lane2`` output
+                              net, which the partition drives over 168.5 um of M3 and
+                              M4, since the channel and gap on its way hold rows only
+                              for the port buffer and clock driver fences
 ============================  ==========================================================  =====
 
-Run 021 passed every other check of the top's sign-off (27 checks), among
-them slack (setup +6.7 ps at SS, hold +9.9 ps at FF), rtl, crossings,
-routing (0 router violations), drc, lvs, static IR drop and the die area
-goal, and its utilization is 52.5%. Flat timing on its sign-off outputs,
-with all four placements of run 020's partition, passes in both modes at
-SS and FF (setup +6.7 ps, hold +8.7 ps), as do ``core_clk`` skew and
-insertion (70.9 ps and 526.1 ps at SS) and the Gray buses. The two slew
-pins come from nets that the last ECO round changed or judged before its
-reroute; a slew stage after that round cuts such nets halfway along their
-routed wire, and its database has not yet been signed off.
+Run 021 passed every other check of the top's sign-off (SIGNOFF OPEN, 28
+checks passed), among them slack (setup +7.3 ps at SS, hold +9.9 ps at
+FF), rtl, crossings, routing (0 router violations), drc, lvs, static IR
+drop and the die area goal, and its utilization is 52.5%. Flat timing on
+its sign-off outputs, with all four placements of run 020's partition,
+passes in both modes at SS and FF (setup +7.3 ps, hold +9.1 ps), as do
+``core_clk`` skew and insertion (71.5 ps and 526.0 ps at SS) and the
+Gray buses. The remaining pin needs a wider or higher wire for that net,
+a repeater site in the channel, or a stronger partition output buffer;
+none of them has been tried.

@@ -204,9 +204,48 @@ cuts each net halfway along its routed wire (116.4 um along the 232.7 um
 route of ``pin_ffe_grad[144]``, 124.0 um along the 248.1 um of the leaf
 net), or buffers it at its input port.
 The stage's edit session, run on this database, found exactly these two
-pins and added two BUFx4f cells; its reroute and the sign-off of its
-database had not ended when this record was written, so the top is not
-signed off.
+pins and added two BUFx4f cells.
+
+Slew stage and second sign-off
+==============================
+
+``make top-eco-slew THREADS=6`` (commit d76209c) rerouted the 4 changed
+nets in about 70 minutes, most of it the detailed router's passes over
+the whole die, to 0 violations; ``make top-gds`` then gave setup +7.3 ps
+at SS, hold +9.9 ps at FF, 52.5% utilization and 6,653.1 um2 of cells.
+The whole ``signoff run --record -j 8`` on that database:
+
+::
+
+    SIGNOFF OPEN gloxinia_brx (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    fail slew/func/SS: 1 pins over; worst slew_cut_0/A 0.3314 ns (at most 0.32)
+    fail slew/shift/SS: 1 pins over; worst slew_cut_0/A 0.3314 ns (at most 0.32)
+    figures: ... cell_area_um2=6653.1 setup_slack_ns=0.007283 hold_slack_ns=0.009927
+
+Every check but electrical passed (slack with +7.3 ps setup and +9.9 ps
+hold, ir 1.88% and 1.64%, drc, lvs, routing, rtl, gatesim, mutants,
+goals). The flat scripts on these outputs passed too: setup +7.3 ps and
+hold +9.1 ps in func, +307.1 ps and +9.1 ps in shift, ``core_clk`` skew
+71.5 ps and insertion 526.0 ps at SS (65.9 ps and 341.0 ps at FF), SLVT
+4.5% flat.
+
+The clock gate's SE pin is mended. ``pin_ffe_grad[144]`` is not: its cut
+stands at the end of the free rows, 168.5 um along the route from
+``u_lane2``'s pin (95 um of it on M3, 67 um on M4), and the partition's
+output drives that first half at 331.4 ps at SS (509.9 ps before; TT and
+FF are within the limit). There is no free site nearer the pin: the
+channel between ``u_lane2`` and ``u_lane3`` and the gap west of
+``u_lane3`` hold rows only for the port buffer and clock driver fences,
+so legalization takes the cut to the strip above ``u_lane3``. A second
+pass of the stage, tried as an edit session on the extracted wires and
+not routed, put its cut beside the first one, 168.0 um along, and was
+dropped. The cause is a partition output that has to drive 168 um of
+low-metal wire with no place for a repeater. Ways to mend it, none yet
+tried: wider wires or upper layers for such a net's first half (a
+non-default rule), rows for repeaters of partition outputs in the
+channel fences (a floorplan change), or a stronger output buffer in the
+partition (a partition run, and new views for the top).
+
 
 Flat timing
 ===========

@@ -24,26 +24,24 @@ in shift by 12.7 ps; with it, no path inside a partition misses flat
 (flat timing of run 021's top with run 020's partition). Its views carry
 the partition's own wires and a 320 ps input slew limit.
 
-The top `gloxinia_brx` is not signed off, by two pins over the slew
-limit. Run 021 (runs/021_top_rebuild.rst; flow of commit 8f08f12 to
-detailed routing, the ECO of commit 1a63222) rebuilt it from synthesis on
-run 020's partition views, with the band sized to 52% (112 rows), routed
-it in 63 minutes, took it through the ECO's two rounds to 0 router
-violations, fill and GDS, and ran the whole `signoff run`: SIGNOFF FAIL
-with 27 checks passed, among them slack (setup +6.7 ps at SS, hold
-+9.9 ps at FF), rtl, crossings, drc, lvs, routing, ir (1.88% against
-2.5%), clocks, mutants and the die area goal (76,338 um2). Slack failed
-only on its stale pending row. Electrical is open on two pins over the
-320 ps limit: a partition output net that runs 233 um round `u_lane3` to
-a buffer that the last ECO round placed on a Steiner estimate (510 ps),
-and a clock gate's SE pin 130 um from its `scan_en` leaf (363 ps). Both
-nets were changed or judged before the last round's reroute, so a slew
-stage after that round now cuts each net halfway along its routed wire
-(`top-eco-slew`, commit d76209c); its database has not been
-signed off. Flat timing on run 021's sign-off outputs with all four
+The top `gloxinia_brx` is not signed off, by one pin over the slew limit
+at SS. Run 021 (runs/021_top_rebuild.rst; flow of commit 8f08f12 to
+detailed routing, the ECO of commit 1a63222, the slew stage of commit
+d76209c) rebuilt it from synthesis on run 020's partition views, with
+the band sized to 52% (112 rows), routed it in 63 minutes, took it
+through the ECO's two rounds to 0 router violations, a slew stage, fill
+and GDS, and ran the whole `signoff run`: SIGNOFF OPEN with 28 checks
+passed, among them slack (setup +7.3 ps at SS, hold +9.9 ps at FF), rtl,
+crossings, drc, lvs, routing, ir (1.88% against 2.5%), clocks, mutants
+and the die area goal (76,338 um2), and electrical open on its pending
+row. The one pin is a buffer's input at 331.4 ps at SS (320 ps limit;
+TT and FF within it) on a `u_lane2` output net: the partition's output
+drives 168.5 um of M3 and M4 to the first free site, since the channel
+and the gap on its way hold rows only for the port buffer and clock
+driver fences. Flat timing on run 021's sign-off outputs with all four
 placements of run 020's partition passes in both modes at SS and FF:
-setup +6.7 ps, hold +8.7 ps (func), shift setup +307.6 ps, `core_clk`
-skew 70.9 ps and insertion 526.1 ps at SS over all sinks. Run 018's flat
+setup +7.3 ps, hold +9.1 ps (func), shift setup +307.1 ps, `core_clk`
+skew 71.5 ps and insertion 526.0 ps at SS over all sinks. Run 018's flat
 setup miss of -123.7 ps into the FFE taps is gone with the partition
 views' 320 ps input slew limit.
 
@@ -94,7 +92,8 @@ Changes in runs 014 to 021, each at the cause that a report showed:
   between its repair and the flat and signed-off figures (run 018); run
   021 signed off slack at +6.7 ps and +9.9 ps with them.
 - A slew stage after the last ECO round cuts the nets that its reroute
-  left over the slew limit halfway along their routed wire (run 021).
+  left over the slew limit halfway along their routed wire (run 021: 2
+  pins to 1).
 
 ![Top level of run 021 after the ECO and fill: partitions, channel and gap buffers, SRAM corner and band](runs/021_top_final.png)
 
@@ -114,18 +113,18 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Coefficient loop | at most 12 cycles | 9 | `make check-loop-count` | met |
 | FFE taps | 3 to 7, nearest 24,000 cells | TAPS = 6 | 001 | met |
 | Partition cells | about 24,000 | 22,032 synthesized, 27,411 routed | 014 | met |
-| Top cells | about 15,000, corrected to about 38,000 from the top's synthesis | 37,640 synthesized (partitions and SRAMs left out), 45,917 placed after the ECO | 021 | met against the corrected plan; units in the specification's section 12.3 |
+| Top cells | about 15,000, corrected to about 38,000 from the top's synthesis | 37,640 synthesized (partitions and SRAMs left out), 45,919 placed after the ECO | 021 | met against the corrected plan; units in the specification's section 12.3 |
 | Partition timing, sign-off | setup and hold met | +7.5 ps setup, +14.4 ps hold (func), +14.0 ps (shift) | 020 | met |
 | Top setup at placement, SS | core -50 ps, lane -64 ps | +1.8 ps, +61.0 ps | 014 | met |
 | Top timing after the clock tree | setup and hold met | +0.4 ps setup, +7.4 ps hold at FF; run 019: +0.1 ps, +8.9 ps | 021, 019 | met |
-| Top timing, sign-off | setup and hold met | +6.7 ps setup at SS, +9.9 ps hold at FF, shift met (run 018: -1.7 ps) | 021 (ECO of 1a63222) | met (sign-off slack check) |
-| Top slew, sign-off | 320 ps | 2 pins over: 509.9 ps and 363.2 ps at SS (run 018: 9 pins, 528.5 ps) | 021 | open; slew stage after the ECO not yet signed off |
+| Top timing, sign-off | setup and hold met | +7.3 ps setup at SS, +9.9 ps hold at FF, shift met (run 018: -1.7 ps) | 021 (ECO of 1a63222, slew stage of d76209c) | met (sign-off slack check) |
+| Top slew, sign-off | 320 ps | 1 pin over: 331.4 ps at SS, TT and FF met (before the slew stage 2 pins, 509.9 ps; run 018: 9 pins, 528.5 ps) | 021 (d76209c) | open by 11.4 ps at SS |
 | Top timing at global route | - | -0.2 ps setup (1 end), +10.0 ps hold at FF after both repairs (-116.6 ps, 457 ends, before them); run 017: +0.2 ps, +10.0 ps | 021, 017 | closed by the ECO |
 | Top routing | routed, no violation | 0 overflow; 25 router violations after detailed routing, 0 after the ECO's last round | 021 | met (sign-off routing check) |
 | lane_rclk skew and insertion from the pin | 80 ps, 350 ps | 28.0 ps and 253.7 ps (flow report on extracted wires), 21.8 ps and 244.3 ps (sign-off outputs of run 007) | 014, 007 | met in the partition |
-| core_clk skew and insertion | 100 ps, 600 ps | flat over all sinks on the sign-off outputs: 70.9 ps and 526.1 ps at SS, 65.0 ps and 340.7 ps at FF | 021, `make clock-tree` | met |
+| core_clk skew and insertion | 100 ps, 600 ps | flat over all sinks on the sign-off outputs: 71.5 ps and 526.0 ps at SS, 65.9 ps and 341.0 ps at FF | 021, `make clock-tree` | met |
 | Gray pointer delay and bit skew | 700 ps, 150 ps | 232.6 ps (read pointer), 42.9 ps (write pointer), SS, in all four places flat | 021, `make gray-bus` | met |
-| Flat timing, both modes, SS and FF | met | run 021's top with run 020's partition: setup +6.7 ps at SS, hold +8.7 ps at FF (func); shift setup +307.6 ps, hold +8.7 ps (run 018's top: setup -123.7 ps, hold -1.1 ps) | 021 and 020, `make flat-timing` | met |
+| Flat timing, both modes, SS and FF | met | run 021's top with run 020's partition: setup +7.3 ps at SS, hold +9.1 ps at FF (func); shift setup +307.1 ps, hold +9.1 ps (run 018's top: setup -123.7 ps, hold -1.1 ps) | 021 and 020, `make flat-timing` | met |
 | Channels | at most 12 um | 11.976 and 11.844 um | floorplan of commit ce742d2 | met |
 | Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (020), 76,338 um2 (021) | 020, 021 | met (sign-off goals check) |
 | Utilization | 58% partition, 52% top | 56.8% routed (020); top 52.5% routed with the band at 112 rows (021; 51.1% in run 018) | 020, 021 | met |
@@ -148,14 +147,15 @@ simulations), each seen to fail on a bad input.
 
 What is open, with the rows of `signoff/pending`:
 
-- Top electrical (the only row of `signoff/pending`): two pins over the
-  320 ps slew limit in run 021, in both modes and at every corner
-  (509.9 ps and 363.2 ps at SS). Their nets were changed or judged before
-  the last ECO round's reroute. The slew stage `top-eco-slew` after that
-  round reads them on its extracted wires and cuts each net halfway along
-  its routed wire; on run 021 its edit session found exactly these two
-  pins and added two buffers. Its reroute, fill, GDS and sign-off are
-  next (about 1.5 hours with the sign-off).
+- Top electrical (the only row of `signoff/pending`): one pin over the
+  320 ps slew limit at SS, 331.4 ps, in run 021 after its slew stage. The
+  net runs from `u_lane2`'s output through the channel to `u_lane3` and
+  the gap beside it, whose rows belong to the port buffer and clock
+  driver fences, so the stage's cut stands 168.5 um from the pin; a
+  second cut tried in an edit session went beside the first. Not yet
+  tried: a non-default rule or upper layers for such a net, repeater
+  rows in the channel fences, or a stronger output buffer in the
+  partition.
 - The tree stage balances the partition branches on placement wires,
   which put `u_lane2`'s pin 92 ps earlier than the routed wires did (run
   017); the ECO's clock session corrects it. A trial that balanced on a
