@@ -428,8 +428,69 @@ proc reroute_nets {nets} {
     }
   }
 }
+
+# A net driven by a partition output keeps the partition's own output
+# buffer, which the top cannot size, and its cut buffer can stand no
+# nearer than the first free site past the fenced channel and gap rows.
+# In run 021 the driver's half of pin_ffe_grad[144] was routed 65 um on M4
+# along the u_lane2/u_lane3 channel and 93 um on M3 up the gap west of
+# u_lane3 (about 4.8 kilohm), and reached the cut buffer at 331 ps against
+# 320 ps at SS, from 224 ps at the pin. Such a net is routed on M5 (the
+# partitions' pin layer) and above, where M6 has a third and M7 about
+# a third of M3's resistance per micron and M7 crosses the partitions.
+#
+# Every changed net is first routed on the usual layers, and the nets from
+# a partition output again on the upper layers. In run 022's first attempt
+# that second call routed the other changed nets, which had no wires yet,
+# on the upper layers too, and the router left 9 violations on a scan_en
+# net against u_lane1's M6 obstruction. So the other nets' guides are
+# saved before the second call and put back after it.
+set upper_layers M5-$global_route_top_layer
+set upper {}
+set other {}
+foreach net [dict values $reroute] {
+  set from_partition 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set from_partition 1
+    }
+  }
+  if {$from_partition} {
+    lappend upper $net
+  } else {
+    lappend other $net
+  }
+}
 reroute_nets [dict values $reroute]
-puts "eco_slew: [dict size $reroute] nets rerouted"
+if {[llength $upper]} {
+  set saved [dict create]
+  foreach net $other {
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set saved [$net getName] $guides
+  }
+  set_routing_layers -signal $upper_layers -clock $clock_layers
+  reroute_nets $upper
+  set_routing_layers -signal $min_routing_layer-$global_route_top_layer -clock $clock_layers
+  foreach net $other {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach saved_guide [dict get $saved [$net getName]] {
+      lassign $saved_guide layer via_layer box congested jumper to_term
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+    }
+    if {[llength [$net getGuides]] != [llength [dict get $saved [$net getName]]]} {
+      error "eco_slew: the guides of net [$net getName] were not put back"
+    }
+  }
+}
+puts "eco_slew: [dict size $reroute] nets rerouted, [llength $upper] of them from a partition output on $upper_layers"
 
 # DRT-1231 (a pin without access point) on an untouched net: that net is
 # routed again and the router runs again, as in the ECO rounds.
@@ -460,6 +521,40 @@ for {set attempt 1} {1} {incr attempt} {
   puts "eco_slew: detailed routing attempt $attempt stopped on pins without access, [llength $nets] nets routed again"
   reroute_nets $nets
 }
+
+# Routed length per layer of the nets from a partition output
+set handle [open $build_dir/eco_slew.rpt a]
+foreach net $upper {
+  set lengths [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    error "eco_slew: net [$net getName] has no detailed route"
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  set layer ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set last {}
+      set layer [[$decoder getLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {[llength $last]} {
+        dict incr lengths $layer [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    }
+  }
+  puts $handle "[$net getName]: routed on $upper_layers, [join [lmap {layer length} [lsort -stride 2 $lengths] {format {%s %.1f um} $layer [expr {$length / 1000.0}]}] {, }]"
+}
+close $handle
 
 set violations [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $build_dir/eco_slew_antennas.rpt]
