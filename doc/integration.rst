@@ -307,12 +307,14 @@ mux at the ``core_clk`` root then passes it to the top's registers and to
 every partition's ``core_clk`` pin, and each partition's lane root mux
 passes it on to the lane domain.
 
-With the partitions flat on the sign-off netlists of run 013, ``core_clk``
-reaches its 12,092 sinks between 343.1 and 538.9 ps after the pin at SS.
-The spread of 195.7 ps misses the 100 ps skew target (section 8). Each
-lane clock reaches its partition's flip-flops 244.3 ps after the partition
-pin at SS, with 21.8 ps of skew (run 007, ``make clock-tree
-STA_LEVEL=lane``).
+With the partitions flat on the sign-off netlists of run 022 (top) and
+run 020 (partition), ``core_clk`` reaches its 12,091 sinks between 454.5
+and 526.0 ps after the pin at SS (71.5 ps of skew against 100 ps), and
+between 275.1 and 340.7 ps at FF (65.6 ps). Each lane clock reaches its
+partition's flip-flops at most 253.8 ps after the block's pin at SS, with
+at most 32.1 ps of skew (``make clock-tree`` on run 022's sign-off
+outputs). Run 013's spread of 195.7 ps is gone with the branch to each
+partition's pin.
 
 3.2 Resets
 ----------
@@ -581,9 +583,11 @@ On a netlist the latency run is one of the runs of the sign-off's
 gate-level check (``signoff run signoff/gloxinia_brx.toml --only
 gatesim``). On the top's synthesized netlist of commit 6b9e1ec (37,640
 cells, with the partitions as RTL) it gave 788 cycles with a spread of 0
-from each of three random flip-flop states and from all ones. The final
-netlist has not been run yet, since the routed database of the top is
-being built now.
+from each of three random flip-flop states and from all ones. On the
+final netlist of run 022, the signed-off top (RTL of commit 6b9e1ec,
+slew stage of commit 2969418), the sign-off's gate-level check ran it
+from the same four start states, with the partitions as RTL, and each
+gave 788 cycles with a spread of 0.
 
 Every figure here is from zero-delay simulation, in which each synchronizer
 resolves on its first edge. A write pointer synchronizer of the earliest
@@ -695,17 +699,18 @@ no tool other than OpenROAD and OpenSTA has read the views.
 6.4 Limits
 ----------
 
-The views of run 013 are built from a top that is not signed off. Timing
-through the SRAMs rests on their typical views, derated by 10%, and is an
-estimate at SS and FF. The functional mode alone has Liberty models, and
-the shift mode is given by its SDC.
+The views that ``make handoff`` builds in the working build folder come
+from the signed-off databases of run 020 (partition) and run 022 (top).
+Timing through the SRAMs rests on their typical views, derated by 10%,
+and is an estimate at SS and FF. The functional mode alone has Liberty
+models, and the shift mode is given by its SDC.
 
 The partition views that the top reads, written by ``make lane-abstract``,
-carry no wires of the partition, because that script extracts in the
-session without reading the SPEF back. On run 007 the hand-off model of the
-partition, which reads its SPEF, gives 0.75 fF on ``lane_data[47]`` where
-that view gives 0.52 fF, and 200 ps where it gives 171 ps for the rising
-clock tree path at SS. The top's own models inherit the smaller figures.
+carry the partition's own extracted wires (the script writes the SPEF of
+OpenRCX and reads it back, since OpenRCX does not annotate the timer).
+The views of runs 007 to 013 did not, and gave 0.52 fF on
+``lane_data[47]`` where the partition's wires give 0.75 fF, and 171 ps
+where they give 200 ps for the rising clock tree path at SS.
 
 7. Power
 ========
@@ -754,6 +759,7 @@ Level               Share    Measured at SS                     Run    Basis
 ``gloxinia_brx``    2.5%     1.48% VDD, 1.56% VSS               013    PSM estimate
 ``gloxinia_brx``    2.5%     1.93% (worst rail)                 018    estimate
 ``gloxinia_brx``    2.5%     1.88% VDD, 1.64% VSS               021    estimate
+``gloxinia_brx``    2.5%     1.88% VDD, 1.64% VSS               022    estimate
 ==================  =======  =================================  =====  ===========
 
 The top's figure is an estimate. The SRAMs have a typical-only model, and
@@ -764,37 +770,30 @@ mesh. The third row is a PSM estimate on run 013's routed database with
 the grid of run 014: denser M8 and M9 straps, M5 to M7 straps of the
 SRAMs' own and the feed points above, with the SRAM loads that sign-off
 assumes. The fourth row is the sign-off command's figure on run 018's
-routed top with that grid, and the fifth its figure on run 021's,
-which rest on the same SRAM loads. The
+routed top with that grid, and the fifth and sixth its figures on runs
+021 and 022 (the signed-off top), which rest on the same SRAM loads. The
 top's sign-off puts the block's power at 98.0 mW at SS (run 013), which
 rests on the same SRAM figures and partition abstracts and is an estimate
 as well.
 
-8. Not signed off
+8. Sign-off state
 =================
 
-The partition ``brx_lane`` is signed off (run 020: SIGNOFF PASS with 27
-checks). The top ``gloxinia_brx`` is not, and the block as a whole is
-not. Every item still open is listed below with its figure and the run
-that measured it; the same rows are in the sign-off pending list.
+Both levels are signed off by the sign-off command: ``brx_lane`` on run
+020's database (SIGNOFF PASS, 27 checks) and ``gloxinia_brx`` on run
+022's (SIGNOFF PASS, 29 checks), with no row in the sign-off pending
+list. Flat timing on run 022's sign-off outputs, with all four
+placements of run 020's partition, passes in both modes at SS and FF
+(setup +7.3 ps, hold +9.1 ps), as do ``core_clk`` skew and insertion
+(71.5 ps and 526.0 ps at SS) and the Gray buses.
 
-============================  ==========================================================  =====
-Item                          Figure                                                      Run
-============================  ==========================================================  =====
-``gloxinia_brx:electrical``   1 pin over the 320 ps slew limit at SS (TT and FF within     021
-                              it): 331.4 ps at a buffer's input on a ``u_lane2`` output
-                              net, which the partition drives over 168.5 um of M3 and
-                              M4, since the channel and gap on its way hold rows only
-                              for the port buffer and clock driver fences
-============================  ==========================================================  =====
+Both databases were built stage by stage in one build folder, each
+stage restarted from the last one whose inputs had not changed. Release
+1.0 is built by one ``make signoff`` from a clean checkout, which takes
+longer than one working session and resumes from its build folder; until
+it has run, the views of section 6 are those that ``make handoff``
+builds from runs 020 and 022.
 
-Run 021 passed every other check of the top's sign-off (SIGNOFF OPEN, 28
-checks passed), among them slack (setup +7.3 ps at SS, hold +9.9 ps at
-FF), rtl, crossings, routing (0 router violations), drc, lvs, static IR
-drop and the die area goal, and its utilization is 52.5%. Flat timing on
-its sign-off outputs, with all four placements of run 020's partition,
-passes in both modes at SS and FF (setup +7.3 ps, hold +9.1 ps), as do
-``core_clk`` skew and insertion (71.5 ps and 526.0 ps at SS) and the
-Gray buses. The remaining pin needs a wider or higher wire for that net,
-a repeater site in the channel, or a stronger partition output buffer;
-none of them has been tried.
+The figures that rest on the SRAMs' typical-only model or on the
+partition abstracts are estimates: timing through the SRAMs at SS and FF,
+the static IR drop, and the block's power.

@@ -29,8 +29,8 @@ gloxinia_brx,exceptions,14
 gloxinia_brx,hold_slack_ns,0.009927
 gloxinia_brx,max_delays_ns,0.7
 gloxinia_brx,period_ns,1
-gloxinia_brx,power_mw,98.5127
+gloxinia_brx,power_mw,98.5125
 gloxinia_brx,setup_slack_ns,0.007283
 gloxinia_brx,synth_cells,37629
 gloxinia_brx,timed_endpoints,36841
-gloxinia_brx,wire_length_um,534109
+gloxinia_brx,wire_length_um,534096

@@ -24,28 +24,34 @@ in shift by 12.7 ps; with it, no path inside a partition misses flat
 (flat timing of run 021's top with run 020's partition). Its views carry
 the partition's own wires and a 320 ps input slew limit.
 
-The top `gloxinia_brx` is not signed off, by one pin over the slew limit
-at SS. Run 021 (runs/021_top_rebuild.rst; flow of commit 8f08f12 to
-detailed routing, the ECO of commit 1a63222, the slew stage of commit
-d76209c) rebuilt it from synthesis on run 020's partition views, with
-the band sized to 52% (112 rows), routed it in 63 minutes, took it
-through the ECO's two rounds to 0 router violations, a slew stage, fill
-and GDS, and ran the whole `signoff run`: SIGNOFF OPEN with 28 checks
-passed, among them slack (setup +7.3 ps at SS, hold +9.9 ps at FF), rtl,
-crossings, drc, lvs, routing, ir (1.88% against 2.5%), clocks, mutants
-and the die area goal (76,338 um2), and electrical open on its pending
-row. The one pin is a buffer's input at 331.4 ps at SS (320 ps limit;
-TT and FF within it) on a `u_lane2` output net: the partition's output
-drives 168.5 um of M3 and M4 to the first free site, since the channel
-and the gap on its way hold rows only for the port buffer and clock
-driver fences. Flat timing on run 021's sign-off outputs with all four
-placements of run 020's partition passes in both modes at SS and FF:
-setup +7.3 ps, hold +9.1 ps (func), shift setup +307.1 ps, `core_clk`
+The top `gloxinia_brx` is signed off: the whole `signoff run` gave
+SIGNOFF PASS (29 checks) on the routed database and GDS of run 022
+(runs/022_top_slew_layers.rst; flow of commit 8f08f12 to detailed
+routing, the ECO of commit 1a63222, the slew stage of commit 2969418),
+built from synthesis on run 020's partition views with the band sized to
+52% (112 rows): setup +7.3 ps at SS, hold +9.9 ps at FF, 0 pins over the
+slew limit (worst 311.1 ps at SS against 320), 0 router violations, drc,
+lvs, rtl, crossings, ir (1.88% against 2.5%), clocks, gatesim, mutants
+and the die area goal (76,338 um2), at 52.5% utilization. Run 021 had
+left one pin at 331.4 ps: a `u_lane2` output that drives 168 um of M3 and
+M4 to its cut buffer, since the channel and gap on its way hold rows only
+for the port buffer and clock driver fences. Run 022's slew stage routes
+such a partition output net on M5 to M7 (M7 95 um, M6 21 um), and that
+pin reads 163.8 ps. Flat timing on run 022's sign-off outputs with all
+four placements of run 020's partition passes in both modes at SS and
+FF: setup +7.3 ps, hold +9.1 ps (func), shift setup +307.8 ps, `core_clk`
 skew 71.5 ps and insertion 526.0 ps at SS over all sinks. Run 018's flat
 setup miss of -123.7 ps into the FFE taps is gone with the partition
 views' 320 ps input slew limit.
 
-Changes in runs 014 to 021, each at the cause that a report showed:
+Both levels are signed off on databases built in this build folder, each
+from its own flow. A clean-checkout `make signoff`, which release 1.0
+needs, takes longer than one working session and resumes from its build
+folder; the one started for the release (from commit ed1ce69, moved to
+2969418 before its top stages) has passed the partition's sign-off and
+is building the top.
+
+Changes in runs 014 to 022, each at the cause that a report showed:
 
 - The MAC inputs are registered at the port, with `mac_ready` a
   flip-flop (RTL change after freeze, commits b467d83 and 6b9e1ec, with
@@ -94,8 +100,12 @@ Changes in runs 014 to 021, each at the cause that a report showed:
 - A slew stage after the last ECO round cuts the nets that its reroute
   left over the slew limit halfway along their routed wire (run 021: 2
   pins to 1).
+- The slew stage routes a net driven by a partition output on M5 to M7,
+  since the partition's output buffer cannot be sized at the top and
+  the cut buffer stands no nearer than the fenced rows allow (run 022:
+  331.4 ps to 163.8 ps at that pin, 1 pin to 0).
 
-![Top level of run 021 after the ECO and fill: partitions, channel and gap buffers, SRAM corner and band](runs/021_top_final.png)
+![Top level of run 022 after the ECO and fill: partitions, channel and gap buffers, SRAM corner and band](runs/022_top_final.png)
 
 The RTL was frozen at commit 476fc1f. The changes since, each with its
 reason in its commit, are the correlator's constant register bits
@@ -109,53 +119,50 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput | 486 words in 625 cycles | 486 | bench of a363702 (`workload`) | met |
-| Latency over 20 resets, skew up to 6 words | one value | 788 cycles, spread 0, on the RTL and the synthesized netlist | bench of a363702 (`latency`) | met |
+| Latency over 20 resets, skew up to 6 words | one value | 788 cycles, spread 0, on the RTL, the synthesized netlist and run 022's final netlist (sign-off gate-level check, four start states) | bench of a363702 (`latency`), 022 | met |
 | Coefficient loop | at most 12 cycles | 9 | `make check-loop-count` | met |
 | FFE taps | 3 to 7, nearest 24,000 cells | TAPS = 6 | 001 | met |
 | Partition cells | about 24,000 | 22,032 synthesized, 27,411 routed | 014 | met |
-| Top cells | about 15,000, corrected to about 38,000 from the top's synthesis | 37,640 synthesized (partitions and SRAMs left out), 45,919 placed after the ECO | 021 | met against the corrected plan; units in the specification's section 12.3 |
+| Top cells | about 15,000, corrected to about 38,000 from the top's synthesis | 37,640 synthesized (partitions and SRAMs left out), 45,919 placed after the ECO | 022 | met against the corrected plan; units in the specification's section 12.3 |
 | Partition timing, sign-off | setup and hold met | +7.5 ps setup, +14.4 ps hold (func), +14.0 ps (shift) | 020 | met |
 | Top setup at placement, SS | core -50 ps, lane -64 ps | +1.8 ps, +61.0 ps | 014 | met |
 | Top timing after the clock tree | setup and hold met | +0.4 ps setup, +7.4 ps hold at FF; run 019: +0.1 ps, +8.9 ps | 021, 019 | met |
-| Top timing, sign-off | setup and hold met | +7.3 ps setup at SS, +9.9 ps hold at FF, shift met (run 018: -1.7 ps) | 021 (ECO of 1a63222, slew stage of d76209c) | met (sign-off slack check) |
-| Top slew, sign-off | 320 ps | 1 pin over: 331.4 ps at SS, TT and FF met (before the slew stage 2 pins, 509.9 ps; run 018: 9 pins, 528.5 ps) | 021 (d76209c) | open by 11.4 ps at SS |
+| Top timing, sign-off | setup and hold met | +7.3 ps setup at SS, +9.9 ps hold at FF, shift met (run 018: -1.7 ps) | 022 (ECO of 1a63222, slew stage of 2969418) | met (sign-off slack check) |
+| Top slew, sign-off | 320 ps | 0 pins over, worst 311.1 ps at SS (run 021: 1 pin, 331.4 ps; run 018: 9 pins, 528.5 ps) | 022 (2969418) | met (sign-off electrical check) |
 | Top timing at global route | - | -0.2 ps setup (1 end), +10.0 ps hold at FF after both repairs (-116.6 ps, 457 ends, before them); run 017: +0.2 ps, +10.0 ps | 021, 017 | closed by the ECO |
-| Top routing | routed, no violation | 0 overflow; 25 router violations after detailed routing, 0 after the ECO's last round | 021 | met (sign-off routing check) |
+| Top routing | routed, no violation | 0 overflow; 25 router violations after detailed routing (run 021), 0 after the ECO's last round and the slew stage | 021, 022 | met (sign-off routing check) |
 | lane_rclk skew and insertion from the pin | 80 ps, 350 ps | 28.0 ps and 253.7 ps (flow report on extracted wires), 21.8 ps and 244.3 ps (sign-off outputs of run 007) | 014, 007 | met in the partition |
-| core_clk skew and insertion | 100 ps, 600 ps | flat over all sinks on the sign-off outputs: 71.5 ps and 526.0 ps at SS, 65.9 ps and 341.0 ps at FF | 021, `make clock-tree` | met |
-| Gray pointer delay and bit skew | 700 ps, 150 ps | 232.6 ps (read pointer), 42.9 ps (write pointer), SS, in all four places flat | 021, `make gray-bus` | met |
-| Flat timing, both modes, SS and FF | met | run 021's top with run 020's partition: setup +7.3 ps at SS, hold +9.1 ps at FF (func); shift setup +307.1 ps, hold +9.1 ps (run 018's top: setup -123.7 ps, hold -1.1 ps) | 021 and 020, `make flat-timing` | met |
+| core_clk skew and insertion | 100 ps, 600 ps | flat over all sinks on the sign-off outputs: 71.5 ps and 526.0 ps at SS, 65.6 ps and 340.7 ps at FF | 022, `make clock-tree` | met |
+| Gray pointer delay and bit skew | 700 ps, 150 ps | 232.6 ps (read pointer), 42.9 ps (write pointer), SS, in all four places flat | 022, `make gray-bus` | met |
+| Flat timing, both modes, SS and FF | met | run 022's top with run 020's partition: setup +7.3 ps at SS, hold +9.1 ps at FF (func); shift setup +307.8 ps, hold +9.1 ps (run 018's top: setup -123.7 ps, hold -1.1 ps) | 022 and 020, `make flat-timing` | met |
 | Channels | at most 12 um | 11.976 and 11.844 um | floorplan of commit ce742d2 | met |
-| Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (020), 76,338 um2 (021) | 020, 021 | met (sign-off goals check) |
-| Utilization | 58% partition, 52% top | 56.8% routed (020); top 52.5% routed with the band at 112 rows (021; 51.1% in run 018) | 020, 021 | met |
-| SLVT share | at most 32% | 5.0% partition; 3.3% top, 4.5% flat | 020, 021, `make slvt-share` | met |
+| Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (020), 76,338 um2 (022) | 020, 022 | met (sign-off goals check) |
+| Utilization | 58% partition, 52% top | 56.8% routed (020); top 52.5% routed with the band at 112 rows (022, as 021; 51.1% in run 018) | 020, 022 | met |
+| SLVT share | at most 32% | 5.0% partition; 3.3% top, 4.5% flat | 020, 022, `make slvt-share` | met |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bench of a363702 | met |
 | Line and branch coverage | 90% | 99.52% and 98.04% | bench of a363702 | met, in CI |
-| Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 1.88% VDD, 1.64% VSS at sign-off (7.32% in run 013 before the SRAM straps) | 014, 021 | met |
+| Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 1.88% VDD, 1.64% VSS at sign-off, an estimate on the SRAMs' stated power (7.32% in run 013 before the SRAM straps) | 014, 022 | met |
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` | met, in CI |
 
 What is closed: the specification, interface, integration and review
 documents, the reference model and its cases, the RTL of both levels at
 full size, the testbench (twelve runs, passing with coverage and mutants
 in CI), the Murphi models (`make model`), the partition from RTL to a
-signed-off GDS with its views (run 014), the hand-off views (`make
+signed-off GDS with its views (run 020), the top from synthesis to a
+signed-off GDS (run 022), the hand-off views (`make
 handoff`, with the PHY's black box, abstract and timing model and the
 lane pin order), and the project's own scripts (flat timing, clock skew
 and insertion, Gray pointer buses, SLVT share, floorplan and scan
 targets, pin order, cells per unit, loop count, scan shift and four-state
 simulations), each seen to fail on a bad input.
 
-What is open, with the rows of `signoff/pending`:
+What is open (`signoff/pending` holds no row):
 
-- Top electrical (the only row of `signoff/pending`): one pin over the
-  320 ps slew limit at SS, 331.4 ps, in run 021 after its slew stage. The
-  net runs from `u_lane2`'s output through the channel to `u_lane3` and
-  the gap beside it, whose rows belong to the port buffer and clock
-  driver fences, so the stage's cut stands 168.5 um from the pin; a
-  second cut tried in an edit session went beside the first. Not yet
-  tried: a non-default rule or upper layers for such a net, repeater
-  rows in the channel fences, or a stronger output buffer in the
-  partition.
+- Release 1.0: the clean-checkout `make signoff` that it needs is under
+  way and resumes from its build folder in the next session; `signoff
+  run --release` on each level follows it. Until then, the signed-off
+  figures above come from run 020 (partition) and run 022 (top), built
+  stage by stage in the working build folder.
 - The tree stage balances the partition branches on placement wires,
   which put `u_lane2`'s pin 92 ps earlier than the routed wires did (run
   017); the ECO's clock session corrects it. A trial that balanced on a
@@ -165,8 +172,8 @@ What is open, with the rows of `signoff/pending`:
 - Global routing of the top spends 36 to 44 minutes in congestion
   iterations (runs 016, 017, 021) and the whole stage 82 minutes in run
   021, detailed routing 63 to 94 minutes at 14 threads (runs 021 and
-  017), and each ECO round about an hour of detailed routing (runs 018
-  and 021), so a top run from
+  017), each ECO round about an hour of detailed routing (runs 018
+  and 021) and the slew stage 49 minutes at 14 threads (run 022), so a top run from
   synthesis to sign-off takes longer than one working session and a
   clean-checkout `make signoff` has to resume from its build folder.
 - The four-state simulation reads only the outputs, and its elaboration
@@ -174,7 +181,6 @@ What is open, with the rows of `signoff/pending`:
   the Verilator bench (design review case 26).
 - Mutants 90, 93 and 108 survive; none shows at a port (specification,
   section 13.1).
-- `signoff run --release` and release 1.0 wait for a top that signs off.
 
 ## Layout of the repository
 
