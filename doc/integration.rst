@@ -679,14 +679,28 @@ them as asynchronous. The PHY's power pins are not known and are left out.
 6.3 Checks
 ----------
 
-The checks run on the views of the run 013 top and the run 007 partition
-are listed below with their results.
+The checks run on the views of run 022's top and run 020's partition
+(``make handoff THREADS=4`` in the working build folder, 13 min 54 s) are
+listed first, then those run on the views of the run 013 top and the run
+007 partition, which have not been repeated.
 
 ==============================================  ==================================
-Check                                           Result
+Check (views of runs 022 and 020)               Result
 ==============================================  ==================================
 ``make check-pin-order``                        200 rows match 200 ports
 ``make test-check-pin-order`` (swapped pins)    rejected, bits 0 and 1 of lane 2
+Top netlist, SS SPEF, func SDC and the          ``core_clk`` setup +7.3 ps (the
+partition's hand-off SS model, read in          sign-off's figure); worst of all
+OpenSTA                                         groups +2.3 ps, on the 700 ps
+                                                bound to ``scan_out[15]``
+                                                (sign-off, with the flow's
+                                                partition view: +15.7 ps); hold
+                                                at SS +27.5 ps
+==============================================  ==================================
+
+==============================================  ==================================
+Check (views of runs 013 and 007)               Result
+==============================================  ==================================
 PHY LEF against the top's LEF                   200 of 200 pins abut, same layer
 Top netlist, SS SPEF and func SDC, worst setup  -88.3 ps (sign-off of run 013)
 PHY models with the top's SS model, lane 0      setup +337.9 ps, hold +502.9 ps
@@ -694,7 +708,10 @@ PHY models with the top's SS model, lane 0      setup +337.9 ps, hold +502.9 ps
 ==============================================  ==================================
 
 The TT and FF models and the shift SDC were written but not read back, and
-no tool other than OpenROAD and OpenSTA has read the views.
+no tool other than OpenROAD and OpenSTA has read the views. The OpenSTA
+session that read run 022's views back (the kit's SS cell libraries, the
+SRAMs' views, the partition's hand-off SS model, then the top's netlist,
+SS SPEF and func SDC) is not a committed script.
 
 6.4 Limits
 ----------

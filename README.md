@@ -47,9 +47,13 @@ views' 320 ps input slew limit.
 Both levels are signed off on databases built in this build folder, each
 from its own flow. A clean-checkout `make signoff`, which release 1.0
 needs, takes longer than one working session and resumes from its build
-folder; the one started for the release (from commit ed1ce69, moved to
-2969418 before its top stages) has passed the partition's sign-off and
-is building the top.
+folder. The one started for the release (from a clean clone of commit
+ed1ce69 with an empty build folder, moved to 2969418 and c7bfd3d before
+its top stages; the changes touched no input of the stages run before)
+rebuilt the partition with Liberty views and abstract byte for byte
+equal to run 020's, passed the partition's whole sign-off (SIGNOFF
+PASS), and rebuilt the top's clock tree database byte for byte equal to
+run 021's; it was in the top's detailed routing when this was written.
 
 Changes in runs 014 to 022, each at the cause that a report showed:
 
