@@ -179,6 +179,27 @@ The top is signed off on this database, with setup +7.3 ps at SS and
 hold +9.9 ps at FF (the sign-off's slack check), the same figures as the
 first run's.
 
+Release bars
+============
+
+``signoff run --release`` applies the release bars, under which nothing
+may be open, and compares the figures with the record in
+``runs/signoff.csv``. It was run on each signed-off database of the
+working build folder, with its own output folder:
+
+::
+
+    signoff run signoff/brx_lane.toml --release -j 4      (run 020's partition)
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS brx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    signoff run signoff/gloxinia_brx.toml --release -j 7  (this run's top)
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gloxinia_brx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These are not the release: release 1.0 is built by one ``make signoff``
+from a clean checkout, which had not ended when this record was written.
+
 Flat timing
 ===========
 

@@ -44,10 +44,15 @@ skew 71.5 ps and insertion 526.0 ps at SS over all sinks. Run 018's flat
 setup miss of -123.7 ps into the FFE taps is gone with the partition
 views' 320 ps input slew limit.
 
+`signoff run --release` (the release bars, under which nothing may be
+open) gives SIGNOFF PASS on both databases too: `brx_lane` 28 checks and
+`gloxinia_brx` 30 checks, each passing its record check against
+`runs/signoff.csv` (18 and 21 items).
+
 Both levels are signed off on databases built in this build folder, each
-from its own flow. A clean-checkout `make signoff`, which release 1.0
-needs, takes longer than one working session and resumes from its build
-folder. The one started for the release (from a clean clone of commit
+from its own flow, and release 1.0 is not yet made. A clean-checkout
+`make signoff`, which release 1.0 needs, takes longer than one working
+session and resumes from its build folder. The one started for the release (from a clean clone of commit
 ed1ce69 with an empty build folder, moved to 2969418 and c7bfd3d before
 its top stages; the changes touched no input of the stages run before)
 rebuilt the partition with Liberty views and abstract byte for byte
@@ -164,9 +169,11 @@ What is open (`signoff/pending` holds no row):
 
 - Release 1.0: the clean-checkout `make signoff` that it needs is under
   way and resumes from its build folder in the next session; `signoff
-  run --release` on each level follows it. Until then, the signed-off
+  run --release` on each level of that run follows it, then the release
+  record and the tag or release commit. Until then, the signed-off
   figures above come from run 020 (partition) and run 022 (top), built
-  stage by stage in the working build folder.
+  stage by stage in the working build folder, where `signoff run
+  --release` passes on both levels.
 - The tree stage balances the partition branches on placement wires,
   which put `u_lane2`'s pin 92 ps earlier than the routed wires did (run
   017); the ECO's clock session corrects it. A trial that balanced on a
