@@ -589,6 +589,13 @@ slew stage of commit 2969418), the sign-off's gate-level check ran it
 from the same four start states, with the partitions as RTL, and each
 gave 788 cycles with a spread of 0.
 
+Release 1.0 is run 023, whose final database is run 022's byte for byte.
+The top's sign-off in that run ran the latency run on its final netlist
+from the same four start states (three random flip-flop states and all
+ones), with the partitions as RTL, and each gave 788 cycles with a
+spread of 0. The latency given above is therefore measured on the RTL
+and on the final netlist of the released database.
+
 Every figure here is from zero-delay simulation, in which each synchronizer
 resolves on its first edge. A write pointer synchronizer of the earliest
 lane that resolves one edge late in silicon can start the hold window,
@@ -682,7 +689,9 @@ them as asynchronous. The PHY's power pins are not known and are left out.
 The checks run on the views of run 022's top and run 020's partition
 (``make handoff THREADS=4`` in the working build folder, 13 min 54 s) are
 listed first, then those run on the views of the run 013 top and the run
-007 partition, which have not been repeated.
+007 partition, which have not been repeated. Release 1.0's ``make
+signoff`` (run 023) ran ``make check-pin-order`` again on its own top:
+200 rows, 200 ports on the notch edges, pass.
 
 ==============================================  ==================================
 Check (views of runs 022 and 020)               Result
@@ -718,6 +727,10 @@ SS SPEF and func SDC) is not a committed script.
 
 The views that ``make handoff`` builds in the working build folder come
 from the signed-off databases of run 020 (partition) and run 022 (top).
+Release 1.0 (run 023) built them again from a clean checkout; its
+netlists, LEF, Liberty, SDC and PHY views are byte for byte those of
+runs 020 and 022, and its SPEF and GDS differ only in the dates of their
+headers.
 Timing through the SRAMs rests on their typical views, derated by 10%,
 and is an estimate at SS and FF. The functional mode alone has Liberty
 models, and the shift mode is given by its SDC.
@@ -804,12 +817,16 @@ placements of run 020's partition, passes in both modes at SS and FF
 (setup +7.3 ps, hold +9.1 ps), as do ``core_clk`` skew and insertion
 (71.5 ps and 526.0 ps at SS) and the Gray buses.
 
-Both databases were built stage by stage in one build folder, each
-stage restarted from the last one whose inputs had not changed. Release
-1.0 is built by one ``make signoff`` from a clean checkout, which takes
-longer than one working session and resumes from its build folder; until
-it has run, the views of section 6 are those that ``make handoff``
-builds from runs 020 and 022.
+Release 1.0 is run 023: one ``make signoff`` from a clean checkout with
+an empty build folder, built from commit aed1b56 and resumed from its
+build folder in a second working session. It rebuilt both levels to GDS,
+the ECO rounds included, and gave SIGNOFF PASS on ``brx_lane`` (28
+checks) and ``gloxinia_brx`` (30 checks), with every own check passing;
+``signoff run --release`` gave SIGNOFF PASS on both levels of that run.
+Its views (section 6), built by its ``make handoff``, are byte for byte
+those built from runs 020 and 022, but for the dates in the SPEF and GDS
+headers. The repository's tag ``v1.0`` marks the commit that records the
+release.
 
 The figures that rest on the SRAMs' typical-only model or on the
 partition abstracts are estimates: timing through the SRAMs at SS and FF,

@@ -45,20 +45,27 @@ setup miss of -123.7 ps into the FFE taps is gone with the partition
 views' 320 ps input slew limit.
 
 `signoff run --release` (the release bars, under which nothing may be
-open) gives SIGNOFF PASS on both databases too: `brx_lane` 28 checks and
+open) gives SIGNOFF PASS on both databases of the working build folder too: `brx_lane` 28 checks and
 `gloxinia_brx` 30 checks, each passing its record check against
 `runs/signoff.csv` (18 and 21 items).
 
-Both levels are signed off on databases built in this build folder, each
-from its own flow, and release 1.0 is not yet made. A clean-checkout
-`make signoff`, which release 1.0 needs, takes longer than one working
-session and resumes from its build folder. The one started for the release (from a clean clone of commit
-ed1ce69 with an empty build folder, moved to 2969418 and c7bfd3d before
-its top stages; the changes touched no input of the stages run before)
-rebuilt the partition with Liberty views and abstract byte for byte
-equal to run 020's, passed the partition's whole sign-off (SIGNOFF
-PASS), and rebuilt the top's clock tree database byte for byte equal to
-run 021's; it was in the top's detailed routing when this was written.
+Release 1.0 is run 023 (runs/023_release.rst): one `make signoff` from
+a clean clone of commit ed1ce69 with an empty build folder, resumed from
+its build folder in a second working session. The clone was moved to
+commits 2969418, c7bfd3d and aed1b56 before any stage whose inputs they
+changed (the slew stage, the pending list and records), so every stage
+and check ran on inputs equal to those of commit aed1b56. It rebuilt both levels from
+the RTL to GDS, ECO rounds and slew stage included, and gave SIGNOFF PASS
+on `brx_lane` (28 checks) and on `gloxinia_brx` (30 checks), with every
+own check passing and `make handoff` building the views; `signoff run
+--release` then gave SIGNOFF PASS on both levels of that run (28 and 30
+checks, record 18 of 18 and 21 of 21). Wall time: about 6 h 57 min in
+the first session at 4, 10 and 14 threads, and 3 h 17 min in the second
+at 14 threads. Its partition views and netlist, and every top database
+from the clock tree to the final one, are byte for byte those of runs 020
+and 022, so the figures below given for runs 020 and 022 are also run
+023's. Release 1.0 is built from commit aed1b56; the commit that adds its
+record carries the tag `v1.0`.
 
 Changes in runs 014 to 022, each at the cause that a report showed:
 
@@ -151,6 +158,7 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bench of a363702 | met |
 | Line and branch coverage | 90% | 99.52% and 98.04% | bench of a363702 | met, in CI |
 | Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 1.88% VDD, 1.64% VSS at sign-off, an estimate on the SRAMs' stated power (7.32% in run 013 before the SRAM straps) | 014, 022 | met |
+| Release 1.0 from a clean checkout | SIGNOFF PASS at both levels, own checks, views | SIGNOFF PASS `brx_lane` (28 checks) and `gloxinia_brx` (30 checks), also under `--release`; every own check passes; `make handoff` built | 023 (commit aed1b56) | met |
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` | met, in CI |
 
 What is closed: the specification, interface, integration and review
@@ -158,7 +166,9 @@ documents, the reference model and its cases, the RTL of both levels at
 full size, the testbench (twelve runs, passing with coverage and mutants
 in CI), the Murphi models (`make model`), the partition from RTL to a
 signed-off GDS with its views (run 020), the top from synthesis to a
-signed-off GDS (run 022), the hand-off views (`make
+signed-off GDS (run 022), release 1.0 (run 023: both levels rebuilt
+from a clean checkout by `make signoff`, SIGNOFF PASS at both levels and
+under `signoff run --release`), the hand-off views (`make
 handoff`, with the PHY's black box, abstract and timing model and the
 lane pin order), and the project's own scripts (flat timing, clock skew
 and insertion, Gray pointer buses, SLVT share, floorplan and scan
@@ -167,13 +177,6 @@ simulations), each seen to fail on a bad input.
 
 What is open (`signoff/pending` holds no row):
 
-- Release 1.0: the clean-checkout `make signoff` that it needs is under
-  way and resumes from its build folder in the next session; `signoff
-  run --release` on each level of that run follows it, then the release
-  record and the tag or release commit. Until then, the signed-off
-  figures above come from run 020 (partition) and run 022 (top), built
-  stage by stage in the working build folder, where `signoff run
-  --release` passes on both levels.
 - The tree stage balances the partition branches on placement wires,
   which put `u_lane2`'s pin 92 ps earlier than the routed wires did (run
   017); the ECO's clock session corrects it. A trial that balanced on a
@@ -185,8 +188,10 @@ What is open (`signoff/pending` holds no row):
   021, detailed routing 63 to 94 minutes at 14 threads (runs 021 and
   017), each ECO round about an hour of detailed routing (runs 018
   and 021) and the slew stage 49 minutes at 14 threads (run 022), so a top run from
-  synthesis to sign-off takes longer than one working session and a
-  clean-checkout `make signoff` has to resume from its build folder.
+  synthesis to sign-off takes longer than one working session. The
+  clean-checkout `make signoff` of release 1.0 (run 023) took about 10 h
+  15 min of wall time over two sessions and resumed from its build
+  folder.
 - The four-state simulation reads only the outputs, and its elaboration
   defines `SYNTHESIS`, so the RTL's assertions are not in it; they run in
   the Verilator bench (design review case 26).
