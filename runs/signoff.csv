@@ -1,6 +1,7 @@
 name,figure,value
 brx_lane,bench_cycles,8025
 brx_lane,bench_simulated_cycles,13390
+brx_lane,bench_skew_write_to_c0_ps,1
 brx_lane,bench_words_per_625_cycles,486
 brx_lane,cell_area_um2,3568.89
 brx_lane,core_area_um2,6331.22
