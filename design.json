@@ -67,7 +67,8 @@
       "+test=lane_faults",
       "+test=random_start",
       "+test=threshold",
-      "+test=mac_port"
+      "+test=mac_port",
+      "+test=core_reset_marker"
     ]
   },
   "spec": "doc/specification.rst",

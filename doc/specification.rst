@@ -1364,6 +1364,11 @@ with the reset edge checks, which also run alone with
        flushes reach the core side from two core edges before to three
        after the release edge, must either prevent the release and leave
        bit 0 clear, or lose it within 16 cycles with bit 0 set.
+   * - Release after a core reset alone
+     - ``core_reset_marker``
+     - Eight core resets alone, each placed so that a marker is the first
+       or second word that one lane writes after the flush. The release
+       target and the release on edge c0+13 are checked at the top.
    * - A port on a divided clock
      - none
      - Not applicable, since no clock is divided (section 2.1).
@@ -1452,3 +1457,25 @@ copy of the write pointer and its read pointer are held at zero, the
 buffer reads as empty and nothing is read. The other load of ``active`` is
 ``lane_ok``, which is low then because the lane's lock dropped with the
 same reset.
+
+Mutant 6 of the partition's draw (``signoff run signoff/brx_lane.toml``)
+sets ``request`` to 1 in the term ``request & remote_acknowledge_seen`` of
+the flush of every core side, so the core side also flushes in WAIT. The
+read pointer is already zero there and nothing is read, so only the
+synchronizer of the write pointer is affected. It takes the lane's write
+pointer only from the edge on which WAIT ends instead of throughout WAIT,
+and the first words that the lane writes after the flush are read, and
+their markers reported, up to one edge later in zero-delay simulation.
+Deskew uses a report only for its marker number. The target is the number
+of the report that completes the set plus one (section 4), and every report
+that counts comes after the flush, so the target marker is written at least
+2,048 words after the late reads. The reader has caught up long before,
+since it reads one word per cycle against 0.78 written, and ``hold`` and
+the release on c0+13 come on the same edges as in the design. The run
+``core_reset_marker`` places core resets so that a marker is the first or
+second word that a lane writes after the flush, and it passes with this
+mutant with the same targets and releases. Only the partition's
+``mk_valid`` shows the late report, and the sign-off bench does not reach
+into the top. Note that the mutant also lets the synchronizer take a
+pointer that has moved two steps from zero, which changes two bits of the
+Gray code at once and which a simulation without metastability cannot show.

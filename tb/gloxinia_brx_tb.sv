@@ -2044,6 +2044,69 @@ module gloxinia_brx_tb;
   endtask
 
   // ==========================================================================
+  // Core reset around a marker
+  // ==========================================================================
+
+  // The pin rises before edge e1, the partitions leave reset after e1+3 and
+  // the core requester drops its request on e1+4. Each lane sees that on its
+  // second edge after e1+4 and drops its acknowledgement on the third, so the
+  // first word it writes is the one presented on its first edge after e1+4.
+  // The reset is placed so that on the chosen lane that word is marker M
+  // (place 0) or the word before it (place 1). The core side is then still
+  // in WAIT when M is written, and the release must not move.
+  task automatic core_reset_at_marker(int chosen, int place);
+    string       label;
+    logic [15:0] number;
+    logic [15:0] first_marker [4];
+    logic [15:0] latest;
+    logic [15:0] target;
+    longint      first_ps;
+    longint      drop_edge;
+    longint      rise_edge;
+
+    label     = $sformatf("core reset, lane %0d place %0d", chosen, place);
+    number    = lane_word_now[chosen][26:11] + 16'd2;
+    drop_edge = first_core_edge_after(marker_edge_at(chosen, number) - (place + 1) * lane_ps);
+    rise_edge = drop_edge - 4;
+
+    // First marker written on each lane
+    for (int lane = 0; lane < 4; lane++) begin
+      first_ps           = align_up(lane, core_edge_ps(drop_edge));
+      first_marker[lane] = marker_edge_at(lane, number) >= first_ps ? number : number + 16'd1;
+    end
+    latest = first_marker[0];
+    for (int lane = 1; lane < 4; lane++)
+      if (first_marker[lane] != latest && 16'(first_marker[lane] - latest) < 16'h8000)
+        latest = first_marker[lane];
+    target = latest + 16'd1;
+
+    // Reset of 16 cycles ending before e1
+    while (core_edges < rise_edge - 1 - RESET_CYCLES)
+      @(negedge core_clk);
+    stop_case(1'b0);
+    core_rst_n = 1'b0;
+    arm_quiet();
+    repeat (RESET_CYCLES) @(negedge core_clk);
+    release_core();
+
+    wait_release(16000, label);
+    if (sts_align_seq !== target)
+      fail($sformatf("%s: release target %04h, expected %04h", label, sts_align_seq, target));
+    check_release_edge(label);
+    $display("%s: first markers %04h %04h %04h %04h, target %04h, release c0+%0d",
+             label, first_marker[0], first_marker[1], first_marker[2], first_marker[3],
+             sts_align_seq, release_edge - first_core_edge_after(earliest_write_ps(sts_align_seq)));
+  endtask
+
+  task automatic run_core_reset_marker();
+    power_up(1'b0);
+    wait_release(16000, "core_reset_marker power-up");
+    for (int step = 0; step < 8; step++)
+      core_reset_at_marker(step % 4, step / 4);
+    wait_window("core_reset_marker");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2093,7 +2156,7 @@ module gloxinia_brx_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)
         "lane_reset", "reset_phase", "random_start",
-        "reset_edges":                               case_name = "resets";
+        "reset_edges", "core_reset_marker":          case_name = "resets";
         "lane_faults":                               case_name = "bursts";
         "mac_port":                                  case_name = "smoke";
         default:                                     case_name = test_name;
@@ -2116,18 +2179,19 @@ module gloxinia_brx_tb;
     // Run
     load_case(case_name);
     case (test_name)
-      "workload":     run_workload();
-      "latency":      run_latency();
-      "lane_reset":   begin
-                        run_lane_reset();
-                        run_reset_edges();
-                      end
-      "reset_edges":  run_reset_edges();
-      "reset_phase":  run_reset_phase();
-      "lane_faults":  run_lane_faults();
-      "random_start": run_random_start();
-      "mac_port":     run_mac_port();
-      default:        run_single(test_name);
+      "workload":          run_workload();
+      "latency":           run_latency();
+      "lane_reset":        begin
+                             run_lane_reset();
+                             run_reset_edges();
+                           end
+      "reset_edges":       run_reset_edges();
+      "reset_phase":       run_reset_phase();
+      "lane_faults":       run_lane_faults();
+      "random_start":      run_random_start();
+      "core_reset_marker": run_core_reset_marker();
+      "mac_port":          run_mac_port();
+      default:             run_single(test_name);
     endcase
 
     finish_run();
