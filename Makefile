@@ -214,7 +214,7 @@ ci-flow: lane-place lane-checks
 TEST_DIR     := build/test
 TEST_JOBS    ?= 4
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
-TEST_STEPS   := model-checks bench ci-flow lane-early top-early check-floorplan test-check-floorplan \
+TEST_STEPS   := model-checks bench lane-bench ci-flow lane-early top-early check-floorplan test-check-floorplan \
                 check-loop-count test-check-loop-count four-state test-four-state
 
 # A sign-off run passes here with SIGNOFF PASS, or PARTIAL where checks were
@@ -237,6 +237,9 @@ test-step-model-checks:
 
 test-step-bench:
 	$(call signoff_step,bench,signoff/gloxinia_brx.toml --only $(BENCH_CHECKS) --out build/signoff/ci_bench)
+
+test-step-lane-bench:
+	$(call signoff_step,lane-bench,signoff/brx_lane.toml --only $(BENCH_CHECKS) --out build/signoff/ci_lane_bench)
 
 test-step-ci-flow: ci-flow
 	@echo pass > $(TEST_DIR)/ci-flow.result

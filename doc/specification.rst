@@ -1400,7 +1400,8 @@ with the reset edge checks, which also run alone with
    * - Mutants
      - ``mutants``
      - At least 26 of 30 mutants over all modules and 14 of 20 in control
-       logic are caught. The survivors are explained in section 13.1.
+       logic are caught, in the top's draw and in the partition's. The
+       survivors are explained in sections 13.1 and 13.2.
    * - Protocol models
      - ``make model``
      - The three runs of section 10.2 and the two known-bad variants of
@@ -1458,9 +1459,40 @@ buffer reads as empty and nothing is read. The other load of ``active`` is
 ``lane_ok``, which is low then because the lane's lock dropped with the
 same reset.
 
-Mutant 6 of the partition's draw (``signoff run signoff/brx_lane.toml``)
-sets ``request`` to 1 in the term ``request & remote_acknowledge_seen`` of
-the flush of every core side, so the core side also flushes in WAIT. The
+13.2 Partition mutants
+----------------------
+
+The partition's sign-off (``signoff run signoff/brx_lane.toml``) draws
+50 mutants from the partition's RTL and runs them through the four
+instances of ``gloxinia_brx_tb``. Its bench runs are ``workload``,
+``bursts``, ``lane_reset``, ``reset_phase``, ``lane_faults``,
+``random_start`` and ``core_reset_marker``. With ``workload`` alone, as
+in every run up to 023, five mutants survived (28 of 30 caught over all modules and 17 of 20 in
+control logic), and the other runs catch three of them (29 of 30 and 19
+of 20, the same with and without ``core_reset_marker``).
+
+The table below gives the survivors of the partition's draw on the RTL
+of commit 6b9e1ec with each set of runs.
+
+======  ============================================  ==========  =========
+Mutant  Change                                        workload    all runs
+                                                      alone
+======  ============================================  ==========  =========
+6       core side flush also high in WAIT             survives    survives
+22      low bit of an FFE product's first row sum 0   survives    caught
+97      lock lost on any word after two missed slots  survives    caught
+101     miss count skips 2, so lock is never lost     survives    caught
+108     miss count not cleared in CONFIRM             survives    survives
+======  ============================================  ==========  =========
+
+Mutant 108 removes ``state == CONFIRM`` from the clearing of ``misses`` in
+``brx_marker_lock``. ``misses`` is read only in LOCKED, and LOCKED is
+entered only from CONFIRM on a slot whose word matches, which clears
+``misses`` in the original and in the mutant alike. The state register's
+reset value is HUNT, so no port can show the mutant.
+
+Mutant 6 sets ``request`` to 1 in the term
+``request & remote_acknowledge_seen`` of the flush of every core side, so the core side also flushes in WAIT. The
 read pointer is already zero there and nothing is read, so only the
 synchronizer of the write pointer is affected. It takes the lane's write
 pointer only from the edge on which WAIT ends instead of throughout WAIT,
@@ -1475,7 +1507,7 @@ the release on c0+13 come on the same edges as in the design. The run
 ``core_reset_marker`` places core resets so that a marker is the first or
 second word that a lane writes after the flush, and it passes with this
 mutant with the same targets and releases. Only the partition's
-``mk_valid`` shows the late report, and the sign-off bench does not reach
-into the top. Note that the mutant also lets the synchronizer take a
+``mk_valid`` shows the late report, and the sign-off bench watches only
+the top's ports. Note that the mutant also lets the synchronizer take a
 pointer that has moved two steps from zero, which changes two bits of the
 Gray code at once and which a simulation without metastability cannot show.

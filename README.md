@@ -155,7 +155,7 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (020), 76,338 um2 (022) | 020, 022 | met (sign-off goals check) |
 | Utilization | 58% partition, 52% top | 56.8% routed (020); top 52.5% routed with the band at 112 rows (022, as 021; 51.1% in run 018) | 020, 022 | met |
 | SLVT share | at most 32% | 5.0% partition; 3.3% top, 4.5% flat | 020, 022, `make slvt-share` | met |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bench of a363702 | met |
+| Mutants | 26 of 30, 14 of 20 | top's draw 30 of 30, 17 of 20 (bench of a363702); partition's draw 29 of 30, 19 of 20 with seven bench runs (28 and 17 with `workload` alone, up to run 023) | bench of a363702; partition bench of 9c8bf2b and c79b25e | met |
 | Line and branch coverage | 90% | 99.52% and 98.04% | bench of a363702 | met, in CI |
 | Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 1.88% VDD, 1.64% VSS at sign-off, an estimate on the SRAMs' stated power (7.32% in run 013 before the SRAM straps) | 014, 022 | met |
 | Release 1.0 from a clean checkout | SIGNOFF PASS at both levels, own checks, views | SIGNOFF PASS `brx_lane` (28 checks) and `gloxinia_brx` (30 checks), also under `--release`; every own check passes; `make handoff` built | 023 (commit aed1b56) | met |
@@ -195,8 +195,14 @@ What is open (`signoff/pending` holds no row):
 - The four-state simulation reads only the outputs, and its elaboration
   defines `SYNTHESIS`, so the RTL's assertions are not in it; they run in
   the Verilator bench (design review case 26).
-- Mutants 90, 93 and 108 survive; none shows at a port (specification,
-  section 13.1).
+- Mutants 90, 93 and 108 of the top's draw survive; none shows at a port
+  (specification, section 13.1). Of the partition's draw, 6 and 108
+  survive (section 13.2): 108 cannot change any state that is read, and
+  6 shows only on the partition's marker reports, which the bench does
+  not watch; the run `core_reset_marker`, written for it, passes with
+  it. Until commit 9c8bf2b the partition's bench ran `workload` alone,
+  under which 22, 97 and 101 survived too; release 1.0 (run 023) was
+  signed off with that bench.
 
 ## Layout of the repository
 
@@ -230,7 +236,7 @@ The test command, which CI runs through `.ci/run`, is
     make test THREADS=8
 
 It runs the model's unit checks, the testbench by `signoff run --only
-lock,design,bench,mutants,coverage`, the partition flow through global
+lock,design,bench,mutants,coverage` on the top and on the partition, the partition flow through global
 placement with its checks, `signoff run --early` on both levels, the
 floorplan check and its bad-input test, the coefficient loop count and the
 four-state simulation, each with its bad-input test.
