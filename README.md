@@ -67,6 +67,17 @@ and 022, so the figures below given for runs 020 and 022 are also run
 023's. Release 1.0 is built from commit aed1b56; the commit that adds its
 record carries the tag `v1.0`.
 
+After the release, the partition's sign-off bench gained the runs
+`bursts`, `lane_reset`, `reset_phase`, `lane_faults`, `random_start`
+(commit 9c8bf2b) and `core_reset_marker` (commit c79b25e), which the top's
+bench also gained. On run 020's database, which equals run 023's, the
+whole `signoff run --record` of the partition gave SIGNOFF PASS (27
+checks) with the first five, and `signoff run --release` SIGNOFF PASS (28
+checks, record 19 of 19) with all six. The top's whole sign-off has not
+been run again since its bench gained `core_reset_marker`; its bench (21
+of 21 runs) and gate-level check (26 of 26) pass with it, and CI runs its
+mutants and coverage.
+
 Changes in runs 014 to 022, each at the cause that a report showed:
 
 - The MAC inputs are registered at the port, with `mac_ready` a
