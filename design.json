@@ -67,8 +67,7 @@
       "+test=lane_faults",
       "+test=random_start",
       "+test=threshold",
-      "+test=mac_port",
-      "+test=core_reset_marker"
+      "+test=mac_port"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1365,7 +1365,7 @@ with the reset edge checks, which also run alone with
        after the release edge, must either prevent the release and leave
        bit 0 clear, or lose it within 16 cycles with bit 0 set.
    * - Release after a core reset alone
-     - ``core_reset_marker``
+     - ``core_reset_marker`` (partition's sign-off)
      - Eight core resets alone, each placed so that a marker is the first
        or second word that one lane writes after the flush. The release
        target and the release on edge c0+13 are checked at the top.

@@ -69,14 +69,15 @@ record carries the tag `v1.0`.
 
 After the release, the partition's sign-off bench gained the runs
 `bursts`, `lane_reset`, `reset_phase`, `lane_faults`, `random_start`
-(commit 9c8bf2b) and `core_reset_marker` (commit c79b25e), which the top's
-bench also gained. On run 020's database, which equals run 023's, the
+(commit 9c8bf2b) and `core_reset_marker`, a new run of the testbench
+(commit c79b25e). On run 020's database, which equals run 023's, the
 whole `signoff run --record` of the partition gave SIGNOFF PASS (27
 checks) with the first five, and `signoff run --release` SIGNOFF PASS (28
-checks, record 19 of 19) with all six. The top's whole sign-off has not
-been run again since its bench gained `core_reset_marker`; its bench (21
-of 21 runs) and gate-level check (26 of 26) pass with it, and CI runs its
-mutants and coverage.
+checks, record 19 of 19) with all six. The top's sign-off keeps its
+twelve runs, the most that the sign-off command allows a bench, so
+`core_reset_marker` runs in the partition's sign-off only; the top's
+whole sign-off has not been run again on the changed testbench file,
+whose twelve runs pass there in CI.
 
 Changes in runs 014 to 022, each at the cause that a report showed:
 
