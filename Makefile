@@ -106,7 +106,7 @@ $(LANE_DIR)/pdn.odb: $(LANE_DIR)/pdn.sum
 # Placement
 # ----------------------------------------------------------------------------
 
-$(LANE_DIR)/place.sum: $(LANE_DIR)/pdn.odb flow/scripts/place.tcl flow/scripts/stitch.tcl \
+$(LANE_DIR)/place.sum: $(LANE_DIR)/pdn.odb flow/scripts/place.tcl flow/scripts/stitch.tcl flow/scripts/spares.tcl \
                        flow/scripts/report.tcl $(LANE_SETTINGS) $(LANE_SDC) $(COMMON_TCL) FORCE
 	$(call stamp,)
 

@@ -53,6 +53,15 @@ stage  = "layout"
 reason = "scan flops are swapped in before the floorplan and the chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["spare_*"]
+reason = "spare cells for metal-only ECOs: every input is tied low by the island's TIELO and no output is connected"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 

@@ -67,6 +67,12 @@ set max_fanout          24
 # of SLVT against repair to zero.
 set setup_margin_ps     25
 
+# Spare islands on a lattice over the core, 3 x 3 at 26.5 um (18.8 um
+# from a centre to the farthest corner); no row is left out.
+set spare_pitch_um      27.0
+set spare_lattice       {}
+set spare_skip_rows     ""
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -64,3 +64,30 @@ proc corner_libs {corner} {
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each island holds spare_combinational cells of these families, at least
+# spare_minimum of each, the rest by the family's share of the level's
+# netlist; then the sequential spares and one TIELO (flow/scripts/spares.tcl).
+# The inverter and buffer drive 30 um of M2 to M4 with a few loads. The
+# combinational spares take the netlist's usual flavour R, the flip-flops
+# and the clock gate the first flavour, as in the netlist.
+set spare_families {
+  inv   {INV*}                INVx3_ASAP7_75t_R
+  buf   {BUF*}                BUFx4_ASAP7_75t_R
+  nand2 {NAND2x*}             NAND2x1_ASAP7_75t_R
+  nor2  {NOR2x*}              NOR2x1_ASAP7_75t_R
+  aoi21 {AOI21x*}             AOI21x1_ASAP7_75t_R
+  oai21 {OAI21x*}             OAI21x1_ASAP7_75t_R
+  xor2  {XOR2x* XNOR2x*}      XOR2x2_ASAP7_75t_R
+}
+set spare_minimum {inv 2 buf 2 nand2 2 nor2 2 aoi21 1 oai21 1 xor2 1}
+set spare_combinational 17
+set spare_sequential [list sdf SDFHx1_ASAP7_75t_$primary_vt 2 icg ICGx1_ASAP7_75t_$primary_vt 1]
+# Every placement row lies within spare_reach_um of a spare cell; the cover
+# places islands for spare_cover_um around their centres.
+set spare_reach_um  20.0
+set spare_cover_um  19.0

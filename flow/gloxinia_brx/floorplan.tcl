@@ -289,7 +289,7 @@ dict for {name boxes} $fences {
   }
 }
 set fixed_cell_area [expr {$lane_ports * [area_of $lane_buffer] + [dict size $partitions] * [area_of $clock_driver] \
-                           + 2 * $fence_rows * [area_of $tap_master]}]
+                           + 2 * $fence_rows * [area_of $tap_master] + $spare_area_um2}]
 set needed_area [expr {(($cell_area + $mac_stage_area_um2) * $growth_allowance + $fixed_cell_area) / $target_utilization}]
 set fixed_area  [expr {($die_width - $notch_width) * ($lane_top - $notch_height + $partition_halo_um + $core_margin_um) \
                        + $notch_width * ($partition_halo_um + $core_margin_um) - $halo_area}]

@@ -17,6 +17,31 @@ set_dont_use $dont_use_cells
 set_max_fanout $max_fanout [current_design]
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Placed and fixed before global placement, which works around them. The
+# band lies above the partitions' tops, the corner east of the west
+# partitions and above the east ones.
+set core        [[ord::get_db_block] getCoreArea]
+set lane_boxes  {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set box [$inst getBBox]
+    lappend lane_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set dbu         [[ord::get_db_block] getDbUnitsPerMicron]
+set band_y0     [tcl::mathfunc::max {*}[lmap box $lane_boxes {lindex $box 3}]]
+set corner_x0   [tcl::mathfunc::max {*}[lmap box $lane_boxes {lindex $box 0}]]
+set corner_y0   [tcl::mathfunc::max {*}[lmap box $lane_boxes {
+  expr {[lindex $box 0] == $corner_x0 ? [lindex $box 3] : 0}}]]
+set spare_lattice [list \
+  [lmap value [list [$core xMin] $band_y0 [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}] \
+  [lmap value [list $corner_x0 $corner_y0 [$core xMax] $band_y0] {expr {$value / double($dbu)}}]]
+source flow/scripts/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

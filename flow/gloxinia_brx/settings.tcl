@@ -57,6 +57,10 @@ set growth_allowance    1.19
 set mac_stage_area_um2  0.0
 set die_area_limit_um2  77000.0
 
+# The spare islands count at their size: 19 islands of 21 cells came to
+# 51.25 um2 on the release 1.0 floorplan (spares.rpt).
+set spare_area_um2      52.0
+
 # Placement keep-out around the partitions, SRAMs and the notch
 set partition_halo_um   1.08
 set macro_halo_um       1.08
@@ -122,6 +126,12 @@ set clock_layers        M4-M7
 # strings it through a chain of BUFx16 that misses its 700 ps bound, and 24
 # gives a tree of three levels.
 set max_fanout          24
+
+# Spare islands on a lattice over the band and one over the corner (both
+# boxes are taken from the placed partitions in place.tcl). The fence rows
+# hold port buffers and clock drivers only and take no spares.
+set spare_pitch_um      27.0
+set spare_skip_rows     {^(lane_buffers|core_clk_lane)\w*_row_\d+$}
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -115,6 +115,7 @@ top-pdn: top-floorplan
 
 top-place: top-pdn
 	$(call top_stage,place,$(TOP_BUILD)/pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_enable.tcl flow/scripts/report.tcl \
+	  flow/scripts/stitch.tcl flow/scripts/spares.tcl \
 	  $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_VIEW_FILES),,\
 	  $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl)
 	@cat $(TOP_BUILD)/place.rpt

@@ -17,6 +17,13 @@ set_dont_use $dont_use_cells
 set_max_fanout $max_fanout [current_design]
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Placed and fixed before global placement, which works around them.
+source flow/scripts/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

@@ -78,9 +78,11 @@ proc first_stage {inst} {
 set lane_falling {}
 set lane_rising  {}
 set core_flops   {}
+# Spare flip-flops (spare_*) have their clock, SE and SI tied low and join
+# no chain.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match SDF* $master]} {
+  if {![string match SDF* $master] || [string match spare_* [$inst getName]]} {
     continue
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]
