@@ -147,11 +147,26 @@ QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/image.py -rd def_file=$(ba
 @rm -f $(basename $(2)).def
 endef
 
+# The same with the spare islands and their 20 um reach drawn over it
+define spare_picture
+CHECKPOINT=$(1) DEF=$(basename $(2)).def MARKS=$(basename $(2)).marks SPARE_REACH_UM=20 \
+  $(OPENROAD) flow/scripts/spare_marks.tcl > $(basename $(2))_image.log 2>&1
+QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/image.py -rd def_file=$(basename $(2)).def \
+  -rd lefs="$(abspath $(KIT_LEFS) $(3))" -rd marks=$(basename $(2)).marks -rd out=$(2) >> $(basename $(2))_image.log 2>&1
+@rm -f $(basename $(2)).def
+endef
+
 .PHONY: lane-image
 lane-image: $(LANE_DIR)/place.png
 
 $(LANE_DIR)/place.png: $(LANE_DIR)/place.odb flow/scripts/image.py flow/scripts/write_def.tcl
 	$(call layout_picture,$<,$@,)
+
+.PHONY: lane-spare-image
+lane-spare-image: $(LANE_DIR)/spares.png
+
+$(LANE_DIR)/spares.png: $(LANE_DIR)/final.odb flow/scripts/image.py flow/scripts/spare_marks.tcl
+	$(call spare_picture,$<,$@,)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -176,7 +191,10 @@ check-floorplan: $(LANE_DIR)/place.odb
 	  || { grep '^check_floorplan' $(LANE_DIR)/check_floorplan.log; exit 1; }
 	@grep '^check_floorplan' $(LANE_DIR)/check_floorplan.log
 
-# The check must reject a settings file that contradicts the placed design.
+# The check must reject a settings file that contradicts the placed design,
+# and a copy of the placement without one spare island, for its reach.
+SPARE_TEST_ODB := $(LANE_DIR)/check_floorplan_no_island.odb
+
 test-check-floorplan: $(LANE_DIR)/place.odb
 	@if $(LANE_ENV) SETTINGS=tests/check_floorplan/bad_settings.tcl CHECKPOINT=$< \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(LANE_DIR)/check_floorplan_bad.log 2>&1; then \
@@ -184,6 +202,16 @@ test-check-floorplan: $(LANE_DIR)/place.odb
 	fi
 	@grep '^check_floorplan' $(LANE_DIR)/check_floorplan_bad.log | tail -4
 	@echo "test-check-floorplan: bad settings rejected as expected"
+	@CHECKPOINT=$< DAMAGED_ODB=$(SPARE_TEST_ODB) $(OPENROAD) tests/check_floorplan/remove_island.tcl \
+	  > $(LANE_DIR)/check_floorplan_no_island.log 2>&1 || { tail -n 5 $(LANE_DIR)/check_floorplan_no_island.log; exit 1; }
+	@if $(LANE_ENV) CHECKPOINT=$(SPARE_TEST_ODB) \
+	    $(OPENROAD) scripts/check_floorplan.tcl >> $(LANE_DIR)/check_floorplan_no_island.log 2>&1; then \
+	  echo "test-check-floorplan: the check accepted the partition without a spare island"; exit 1; \
+	fi
+	@grep -E '^(remove_island|check_floorplan: (spare|FAIL))' $(LANE_DIR)/check_floorplan_no_island.log
+	@grep -q '^check_floorplan: FAIL spare reach .* is beyond' $(LANE_DIR)/check_floorplan_no_island.log \
+	  || { echo "test-check-floorplan: the partition without a spare island failed for another reason"; exit 1; }
+	@echo "test-check-floorplan: partition without a spare island rejected as expected"
 
 # ============================================================================
 # Top level

@@ -136,6 +136,7 @@ class Module:
         self.name = name
         self.ports = {}
         self.instances = []
+        self.assigns = []
 
 
 def read_modules(text):
@@ -151,23 +152,88 @@ def read_modules(text):
                 width = abs(int(high) - int(low)) + 1 if high is not None else 0
                 module.ports[name] = (direction, width)
                 continue
+            if statement.startswith("assign "):
+                module.assigns.append(statement)
+                continue
             instance = re.match(r"(\S+)\s+(\\\S+ |\S+)\s*\(", statement)
             if instance and instance.group(1) not in ("wire", "assign", "reg", "endmodule"):
-                module.instances.append((instance.group(1), statement))
+                module.instances.append((instance.group(1), instance.group(2).strip(), statement))
         modules[module.name] = module
     return modules
+
+
+# Spare flops (spare_*) are tied off and join no chain, so they are left
+# out here and counted by check_spares.
+def is_spare(name):
+    return name.lstrip("\\").startswith("spare_")
 
 
 def scan_flop_count(modules, name, seen=()):
     if name in seen:
         fail(f"module {name} instantiates itself")
     total = 0
-    for cell, _ in modules[name].instances:
+    for cell, instance, _ in modules[name].instances:
         if cell in modules:
             total += scan_flop_count(modules, cell, seen + (name,))
-        elif cell.startswith("SDF"):
+        elif cell.startswith("SDF") and not is_spare(instance):
             total += 1
     return total
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+ |[^()]*?)\s*\)")
+
+# Pins of the spare storage cells: tied inputs and the open output
+SPARE_PINS = {
+    "SDF": (("CLK", "SE", "SI", "D"), "QN"),
+    "ICG": (("CLK", "ENA", "SE"), "GCLK"),
+}
+
+
+def check_spares(modules, name, faults, checked):
+    """Spare flops and clock gates of a module and the modules below it,
+    with faults listed once per module."""
+    if name in checked:
+        return checked[name]
+    module = modules[name]
+    pins_of = {}
+    uses = {}
+    tie_nets = set()
+    for cell, instance, statement in module.instances:
+        pins = {pin: net.strip() for pin, net in PIN.findall(statement)}
+        pins_of[instance] = pins
+        for net in pins.values():
+            uses[net] = uses.get(net, 0) + 1
+        if cell.startswith("TIELO") and pins.get("L"):
+            tie_nets.add(pins["L"])
+    assigned = set(re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?", " ".join(module.assigns)))
+
+    flops = gates = 0
+    for cell, instance, _ in module.instances:
+        if cell in modules:
+            below_flops, below_gates = check_spares(modules, cell, faults, checked)
+            flops += below_flops
+            gates += below_gates
+            continue
+        if not is_spare(instance) or cell[:3] not in SPARE_PINS:
+            continue
+        if cell.startswith("SDF"):
+            flops += 1
+        else:
+            gates += 1
+        inputs, output = SPARE_PINS[cell[:3]]
+        pins = pins_of[instance]
+        for pin in inputs:
+            if pins.get(pin) not in tie_nets:
+                faults.append(f"spare {instance} {pin} on {pins.get(pin) or 'nothing'}, not a TIELO net, in {name}")
+        net = pins.get(output, "")
+        if net and (uses[net] > 1 or net.split("[")[0] in module.ports or net in assigned):
+            faults.append(f"spare {instance} {output} drives {net} in {name}")
+    checked[name] = (flops, gates)
+    return flops, gates
 
 
 def chain_ports(ports):
@@ -241,6 +307,15 @@ def main():
     scan_flops = scan_flop_count(modules, args.top)
     if scan_flops == 0:
         fail("the netlist has no scan flops")
+
+    # Spares are checked in the netlist. A spare flop whose SI is on the
+    # TIELO net and whose QN is open can be in no chain.
+    spare_faults = []
+    spare_flops, spare_gates = check_spares(modules, args.top, spare_faults, {})
+    print(f"scan_shift: {spare_flops} spare flops and {spare_gates} spare clock gates left out of the chains, "
+          f"{len(spare_faults)} of their pins not tied or open")
+    for message in spare_faults[:20]:
+        print(f"scan_shift: {message}")
 
     # The kit ships RVT models only. LVT and SLVT cells have the same
     # function, so the simulated copy names the RVT cell.
@@ -360,9 +435,12 @@ def main():
             continue
         total += delay
         print(f"scan_shift: {index:<5} {scan_in:<14} {scan_out:<14} {delay:>6}  {'yes' if inverted else 'no'}")
-    print(f"scan_shift: {total} flops on {len(chains)} chains, {scan_flops} scan flops in the netlist")
+    print(f"scan_shift: {total} flops on {len(chains)} chains, {scan_flops} scan flops in the netlist "
+          f"besides {spare_flops} spare flops")
     if not failures and total != scan_flops:
         failures.append(f"chains hold {total} flops, the netlist has {scan_flops} scan flops")
+    if spare_faults:
+        failures.append(f"{len(spare_faults)} spare pins not tied or open, first: {spare_faults[0]}")
     if failures:
         for message in failures:
             print(f"scan_shift: {message}")

@@ -28,7 +28,7 @@ scan-shift-top: $(TOP_NETLIST) $(LANE_NETLIST)
 # reason that tests/scan_shift/damage.py names.
 test-scan-shift: $(LANE_NETLIST)
 	@mkdir -p $(SIM_DIR)/scan_bad
-	@for damage in cut swap; do \
+	@for damage in cut swap spare; do \
 	  python3 tests/scan_shift/damage.py $$damage $(LANE_NETLIST) $(SIM_DIR)/scan_bad/$$damage.v \
 	    > $(SIM_DIR)/scan_bad/$$damage.log 2>&1 || { cat $(SIM_DIR)/scan_bad/$$damage.log; exit 1; }; \
 	  if python3 scripts/scan_shift.py --top brx_lane --netlist $(SIM_DIR)/scan_bad/$$damage.v \

@@ -108,11 +108,19 @@ read_parasitics
 # Without a tree one net feeds hundreds of register clock pins. The tree
 # builder's leaf clusters stay far below 64, and so does the largest group
 # behind one clock gate (49 elastic buffer entries).
+# Spare registers (spare_*) are left out, because their clock pins sit on
+# a TIELO net that would otherwise count as a small clock net.
 set tree_fanout_limit 64
 set sinks_per_net [dict create]
+set spare_clock_pins 0
 foreach pin [all_registers -clock_pins] {
+  if {[regexp {(^|/)spare_\d+_} [get_full_name $pin]]} {
+    incr spare_clock_pins
+    continue
+  }
   dict incr sinks_per_net [get_full_name [get_nets -of_objects $pin]]
 }
+puts "$script: $spare_clock_pins spare register clock pins left out of the tree search"
 
 set widest_net   ""
 set widest_sinks 0

@@ -77,7 +77,8 @@ TOP_OPENROAD := openroad -no_init -exit
 TOP_YOSYS    := yosys -c
 
 .PHONY: top-lane-placeholder top-synth top-scan top-floorplan top-pdn top-place top-early top-image
-.PHONY: top-cts top-grt top-grt-repair top-route top-eco top-eco-last top-eco-slew top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-grt-repair top-route top-eco top-eco-last top-eco-slew top-final top-gds top-final-image \
+        top-spare-image
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -227,3 +228,7 @@ top-gds: top-final
 
 top-final-image: top-final
 	$(call layout_picture,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/final.png,$(SRAM_LEFS) $(LANE_LEF))
+
+# Reads final.odb only, so it can run beside the later stages.
+top-spare-image:
+	$(call spare_picture,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/spares.png,$(SRAM_LEFS) $(LANE_LEF))

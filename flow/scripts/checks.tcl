@@ -26,8 +26,27 @@ set failures {}
 # No -multiple_clock: the clock network behind the lane root mux ignores
 # case analysis, so every lane register also lists core_clk although no
 # path is timed from it.
-if {![check_setup -verbose -no_clock -loops -generated_clocks]} {
+if {![check_setup -verbose -loops -generated_clocks]} {
   lappend failures "check_setup reports problems in $mode mode"
+}
+
+# Spare flip-flops (spare_*) have their clock pins tied low and are the
+# only registers allowed without a clock.
+set spare_pins 0
+set unclocked {}
+foreach error [sta::check_timing_cmd 0 0 0 1 0 0 0] {
+  foreach object [lrange $error 1 end] {
+    if {[string match spare_* $object]} {
+      incr spare_pins
+    } else {
+      lappend unclocked $object
+    }
+  }
+}
+puts "checks: $spare_pins spare register clock pins without a clock in $mode mode"
+if {[llength $unclocked]} {
+  puts "checks: unclocked [lrange $unclocked 0 9]"
+  lappend failures "[llength $unclocked] register clock pins without a clock in $mode mode"
 }
 
 # OpenSTA passes no clock through an ICG whose SE is held at 1, so in shift

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# damage.py           Netlist copy with a broken scan chain 0
+# damage.py           Netlist copy with a broken scan chain or spare
 # ============================================================================
 
 import re
@@ -10,8 +10,8 @@ from pathlib import Path
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+ |\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+ |[^()]*?)\s*\)")
 
-if len(sys.argv) != 4 or sys.argv[1] not in ("cut", "swap"):
-    sys.exit("usage: damage.py cut|swap NETLIST OUTPUT")
+if len(sys.argv) != 4 or sys.argv[1] not in ("cut", "swap", "spare"):
+    sys.exit("usage: damage.py cut|swap|spare NETLIST OUTPUT")
 damage, source, output = sys.argv[1:]
 text = Path(source).read_text()
 
@@ -19,11 +19,14 @@ text = Path(source).read_text()
 si_loads = {}
 followers = {}
 pins_of = {}
+spare_flops = []
 for match in INSTANCE.finditer(text):
     cell, name = match.group(1), match.group(2)
     pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
     pins_of[name] = (match, pins)
-    if cell.startswith("SDF"):
+    if cell.startswith("SDF") and name.startswith("spare_"):
+        spare_flops.append(name)
+    elif cell.startswith("SDF"):
         si_loads.setdefault(pins.get("SI"), []).append(name)
     elif re.match(r"(BUF|INV|CKINV)", cell) and "A" in pins and "Y" in pins:
         followers.setdefault(pins["A"], []).append(pins["Y"])
@@ -56,8 +59,18 @@ def replace_si(text, flop, new_net):
 
 # The cut ties one SI low in the middle of the chain. The swap exchanges
 # the SI nets of two flops of the chain, which closes a loop and shortens
-# the chain by the flops in between.
-if damage == "cut":
+# the chain by the flops in between. The spare case joins a spare flop's
+# SI to the chain, which leaves the chain whole, so only the spare check
+# can find it.
+if damage == "spare":
+    if not spare_flops:
+        sys.exit("damage: the netlist has no spare flops")
+    spare = spare_flops[0]
+    net = pins_of[chain[len(chain) // 2]][1]["SI"]
+    text = replace_si(text, spare, net + " " if net.startswith("\\") else net)
+    print(f"damage: SI of spare {spare} joined to {net}, the SI net of flop {len(chain) // 2} on chain 0")
+    print(f"damage: expect spare {spare} SI on {net}, not a TIELO net")
+elif damage == "cut":
     flop = chain[len(chain) // 2]
     text = replace_si(text, flop, "1'b0")
     print(f"damage: SI of {flop.strip()} tied low, flop {len(chain) // 2} of {len(chain)} on chain 0")
