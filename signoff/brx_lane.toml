@@ -56,10 +56,10 @@ reason = "scan flops are swapped in before the floorplan and the chains are stit
 # Spare cells
 # ----------------------------------------------------------------------------
 
-[[allow]]
-what   = "constant_output"
-names  = ["spare_*"]
-reason = "spare cells for metal-only ECOs: every input is tied low by the island's TIELO and no output is connected"
+# The spare cells (spare_*) for metal-only ECOs have every input tied low
+# by their island's TIELO and no output connected. The structure check
+# finds no constant output on them, and an [[allow]] name that matches no
+# finding fails that check, so they are not listed here.
 
 # ----------------------------------------------------------------------------
 # Crossings
