@@ -84,12 +84,13 @@ puts [format "cts: clock root %s and %d mux cells at %.1f um from the core_clk p
 # leaf like a register and built a whole subtree behind it, so those
 # registers came 140 ps away from the rest however the gate was moved
 # (run 010). Their registers now join the trunk for the tree builder, as
-# if ungated, and the gates are put back on the leaves afterwards.
+# if ungated, and the gates are put back on the leaves afterwards. The
+# spare clock gates stay on their islands' tie nets.
 set gate_master [$db findMaster $gate_clone_master]
 set gates {}
 set gate_of [dict create]
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   lappend gates $inst
