@@ -360,3 +360,85 @@ with their fix and the run that covers each.
        then empty after the pulse and the write was not made.
      - None in the bench, whose reset checks assume the 16-cycle minimum;
        directed one-cycle resets in simulation
+
+6. Findings of the spare cell review
+====================================
+
+The plan for spare cells and for a release within one working session was
+read against the requirements, the released scripts and the run records
+of release 1.0. The faults are listed below with their fix and the test
+or run that covers each. Run 024 is the release 1.1 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare scan flip-flop whose clock pin is on its island's tie net
+       has no clock root, so the stitcher stops after global placement and
+       the partition's placement fails. Skipped by the stitcher instead,
+       the 18 partition spares read as flops off ``scan_en``, and the
+       floorplan check and the scan shift simulation count 2,423 of 2,441
+       flops in chains.
+     - high
+     - The spares are named ``spare_*``. The stitcher, the floorplan and
+       scan check, the scan shift simulation and the constraint check's
+       search for unclocked registers leave them out by name, and the
+       floorplan check and the scan shift simulation check them apart:
+       count, tied clock, SE and SI, open outputs and no chain.
+     - The partition's placement and ``make check-floorplan`` in CI;
+       ``make test-scan-shift`` (damage case ``spare``); scan shift at
+       both levels in run 024
+   * - S2
+     - Folding the slew repair into the last ECO round repeats run 021.
+       That round sized and cut nets on the first round's wires and
+       rerouted 173 nets, and sign-off then read 509.9 ps and 363.2 ps
+       against 320 ps, because no repair sees the routes that its own
+       reroute makes.
+     - high
+     - The slew stage stays as it is. A release at 14 threads with
+       nothing beside it needs no fold for time.
+     - The sign-off electrical check in run 024
+   * - S3
+     - Incremental ECO routes stopped on DRT-1231 at pins of untouched top
+       cells (a scan flop's SE pin in the correlator, ``mk_seq[5]/D``) in
+       runs 017, 018 and 021, each attempt costing 15 to 30 minutes.
+       Clean partition pins leave that cause standing.
+     - high
+     - The first ECO round's full reroute stays in release 1.1. The
+       metal-only ECO that follows must route only the nets that it
+       changes, so the cause of the DRT-1231 stops is to be found in that
+       job.
+     - Run 024's stage times; the metal-only ECO (not yet run)
+   * - S4
+     - In the 30.24 um band, a cell at the edge midway between islands
+       40 um apart is 25.1 um away. The corner region has about
+       6,900 um2 of rows, and two islands reach at most 2,513 um2 of it.
+     - medium
+     - Islands stand on a 3 x 3 lattice in the partition (26.5 um), a
+       row of ten in the band (25.9 um) and a 3 x 3 lattice in the
+       corner, each moved to the nearest free rows. An island is added
+       wherever a point of the rows stays more than 19.5 um from every
+       spare cell. The lane port buffers and clock drivers in the fences
+       are listed by the floorplan check as out of reach.
+     - The floorplan check's reach figure at both levels, which fails
+       with island 4 removed from the partition (25.2 um,
+       ``make test-check-floorplan`` in CI)
+   * - S5
+     - ``repair_tie_fanout`` after placement gives each spare input its
+       own tie unless the tie is dont_touch. A dont_touch cell is skipped
+       by ``global_connect`` and gets no supply, and a dont_touch
+       flip-flop stops the tree builder.
+     - medium
+     - Supplies are connected when the islands are placed, and each
+       spare's VDD and VSS are checked before any cell is marked. Only
+       the tie, its net and the combinational spares are dont_touch; the
+       flip-flops and the clock gate are left unmarked.
+     - The supply check of the partition's placement in CI; the floorplan
+       check's supply and dont_touch items; the sign-off grid and lvs
+       checks in run 024

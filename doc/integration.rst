@@ -742,6 +742,41 @@ The views of runs 007 to 013 did not, and gave 0.52 fF on
 ``lane_data[47]`` where the partition's wires give 0.75 fF, and 171 ps
 where they give 200 ps for the rising clock tree path at SS.
 
+6.5 Spare cells and metal-only ECOs
+-----------------------------------
+
+Both levels carry islands of spare cells (specification section 12.4),
+so that a change after hand-off can be made in the metal layers alone.
+Each island holds the cells listed there and one TIELO, whose net
+``spare_<island>_lo`` ties every spare input low, the flip-flops' CLK, SE
+and SI included. The spare outputs are open. A metal-only ECO on a
+released database works as follows.
+
+- The spares for the change are taken from the islands nearest to it.
+  Every cell in the block lies within 20 um of a spare cell, except the
+  lane port buffers and ``core_clk`` drivers in the channel and gap
+  fences.
+- The chosen spares' inputs are taken off the tie net and joined to the
+  changed logic, and their outputs connected. The tie net keeps every
+  input that stays unused. The dont_touch mark on a used combinational
+  spare is cleared before the edit.
+- A used spare is renamed without the ``spare_`` prefix, so that the
+  floorplan and scan check and the scan shift simulation count it as
+  logic, and the unused ones are still checked apart. A spare flip-flop
+  that comes into use is joined to the clock net of a nearby leaf and to
+  ``scan_en``; it stays outside the chains unless the chains are
+  stitched again, which changes no base layer.
+- Only the nets that changed lose their wires and are routed again, by
+  incremental global routing and detailed routing. The flow's own ECO
+  rounds route every net again, because incremental routes stopped on
+  DRT-1231 at pins of untouched cells in runs 017, 018 and 021, and that
+  cause is still to be found.
+- No cell may be added, removed, resized, moved or flipped, fill and taps
+  included, and the die, rows and pins stay as they are. The sign-off
+  command's ``frozen`` check with ``keep = ["base_layers"]`` against the
+  released database states that, and the block is then signed off and
+  timed flat again with new extraction and views.
+
 7. Power
 ========
 

@@ -1275,6 +1275,74 @@ The units of more than 3,000 cells need them for the following reasons.
   from the four partitions, and it reads each FIFO through two
   multiplexers, one for the head entry and one for the next.
 
+12.4 Spare cells
+----------------
+
+Both levels carry islands of spare cells for metal-only ECOs after
+hand-off. Each island holds 17 combinational cells, two scan flip-flops,
+one clock gate and one TIELO, whose net ``spare_<island>_lo`` ties every
+spare input low, the flip-flops' CLK, SE and SI and the clock gate's
+inputs included. The outputs are open, so the spares are on no clock tree
+and in no scan chain. The islands are placed and fixed before global
+placement, the partition's with it in all four placements.
+
+Every family of the combinational mix takes a minimum of two (inverter,
+buffer, NAND2, NOR2) or one (AOI21, OAI21, XOR2). The six remaining
+places go by the family's share of the level's synthesized cells, XNOR2
+counting with XOR2; the flow removes the synthesized buffers before
+placement, so the buffer keeps its minimum. The inverter and buffer drive
+30 um of wire with a few loads. The mix per island is given below.
+
+========================  ==================  =========  =====
+Spare                     Cell                Partition  Top
+========================  ==================  =========  =====
+inverter                  INVx3 (RVT)         3          4
+buffer                    BUFx4 (RVT)         2          2
+NAND2                     NAND2x1 (RVT)       3          3
+NOR2                      NOR2x1 (RVT)        3          4
+AOI21                     AOI21x1 (RVT)       1          1
+OAI21                     OAI21x1 (RVT)       1          1
+XOR2                      XOR2x2 (RVT)        4          2
+scan flip-flop            SDFHx1 (LVT)        2          2
+clock gate                ICGx1 (LVT)         1          1
+tie low                   TIELOx1 (LVT)       1          1
+========================  ==================  =========  =====
+
+Every standard cell must lie within 20 um of a spare cell, except the lane
+port buffers and ``core_clk`` drivers in the channel and gap fences,
+which take no spares. The islands stand on lattices of about 27 um, which
+are moved to the nearest free rows, and an island is added wherever a
+point of the rows stays more than 19.5 um from every spare cell. The
+places and the reach measured by the floorplan check on the placed
+databases of run 024 are given below.
+
+=================  =======  =====  ======  ======================================
+Level              Islands  Cells  Share   Places
+=================  =======  =====  ======  ======================================
+``brx_lane``       9        189    0.76%   3 x 3 over the core, 26.5 um apart
+``gloxinia_brx``   19       399    0.97%   ten along the band at 26 um, nine in
+                                           the corner clear of the SRAMs
+=================  =======  =====  ======  ======================================
+
+The worst reach is 18.09 um in the partition and 18.98 um at the top,
+against 20 um, and the 200 lane port buffers in the fences are out of
+reach. The spares' cell area is 25.7 um2 in the partition and
+51.3 um2 at the top. The partition keeps its die and rises from 56.8% to
+57.3% utilization, and the top's band is sized with the spares' area,
+which adds one row (113 rows, die 76,408.5 um2).
+
+.. figure:: spares_lane.png
+   :width: 60%
+
+   Spare islands of ``brx_lane`` (red) and their 20 um reach (purple) on
+   the final database of run 024.
+
+.. figure:: spares_top.png
+   :width: 100%
+
+   Spare islands of ``gloxinia_brx`` (red) and their 20 um reach (purple)
+   on the placed database of run 024.
+
 13. Verification
 ================
 

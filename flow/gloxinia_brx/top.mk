@@ -229,6 +229,9 @@ top-gds: top-final
 top-final-image: top-final
 	$(call layout_picture,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/final.png,$(SRAM_LEFS) $(LANE_LEF))
 
-# Reads final.odb only, so it can run beside the later stages.
+# Reads one database only (final.odb unless TOP_SPARE_ODB names another),
+# so it can run beside the later stages.
+TOP_SPARE_ODB ?= $(TOP_BUILD)/final.odb
+
 top-spare-image:
-	$(call spare_picture,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/spares.png,$(SRAM_LEFS) $(LANE_LEF))
+	$(call spare_picture,$(TOP_SPARE_ODB),$(TOP_BUILD)/spares.png,$(SRAM_LEFS) $(LANE_LEF))
