@@ -149,6 +149,7 @@ endef
 
 # The same with the spare islands and their 20 um reach drawn over it
 define spare_picture
+@mkdir -p $(dir $(2))
 CHECKPOINT=$(1) DEF=$(basename $(2)).def MARKS=$(basename $(2)).marks SPARE_REACH_UM=20 \
   $(OPENROAD) flow/scripts/spare_marks.tcl > $(basename $(2))_image.log 2>&1
 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/image.py -rd def_file=$(basename $(2)).def \

@@ -860,8 +860,9 @@ checks) and ``gloxinia_brx`` (30 checks), with every own check passing;
 ``signoff run --release`` gave SIGNOFF PASS on both levels of that run.
 Its views (section 6), built by its ``make handoff``, are byte for byte
 those built from runs 020 and 022, but for the dates in the SPEF and GDS
-headers. The repository's tag ``v1.0`` marks the commit that records the
-release.
+headers. Release 1.0 is built from commit aed1b56 and recorded in commit
+08546d8; releases are named by commit, since tags do not reach the landed
+repository.
 
 The figures that rest on the SRAMs' typical-only model or on the
 partition abstracts are estimates: timing through the SRAMs at SS and FF,

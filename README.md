@@ -13,6 +13,46 @@ replay SRAMs and one tap store SRAM.
 
 ## Status
 
+Releases are named here by the commit that they were built from, because
+git tags do not reach the landed repository (a fresh checkout of `main`
+shows no `v1.0`). Each release is one `make signoff` of that commit from
+a clean checkout with an empty build folder.
+
+| Release | Built from | Record | Sign-off | State |
+|---|---|---|---|---|
+| 1.0 | commit aed1b56 | runs/023_release.rst (added in commit 08546d8) | SIGNOFF PASS `brx_lane` 28 checks, `gloxinia_brx` 30 checks, also under `--release` | released; `git checkout aed1b56` and `make signoff` rebuild it |
+| 1.1 | not yet made | runs/024_spares.rst (first pass) | partition SIGNOFF PASS 28 checks (commit 0716bc1); top not signed off | open |
+
+### Release 1.1: spare cells
+
+Since release 1.0 both levels carry islands of spare cells for
+metal-only ECOs (commits 3ffc14a, 1482aa0, 0716bc1 and 4c5ed25;
+specification section 12.4, integration notes section 6.5, design review
+section 6). Each island holds 17 combinational cells, two scan
+flip-flops and a clock gate, with one TIELO on every input, outputs open,
+placed and fixed before global placement: 9 islands (189 cells, 0.76%)
+in the partition and 19 (399 cells, 0.97%) at the top, every cell within
+18.09 um and 18.98 um of a spare but the 200 lane port buffers in the
+fences. The stitcher, the floorplan and scan check, the scan shift
+simulation and the constraint check leave out `spare_*` by name, and the
+first two check the spares apart; the floorplan check fails on the
+partition without one island (CI). The top's band gains one row for them
+(113 rows, die 76,408.5 um2).
+
+Run 024 is release 1.1's first pass: a clean `make signoff THREADS=14`
+of commit 0716bc1 with nothing else on the machine. The partition gave
+SIGNOFF PASS (28 checks, record 19 of 19) with the spares, in 51 minutes
+from synthesis to sign-off. The top stopped at its clock tree stage,
+where a spare clock gate's open output stopped the script that takes the
+gates off the tree; commit 4c5ed25 leaves the spares there. The run was
+then resumed from the top's clock tree stage in the same build folder
+(not a release, since it is no longer one run of one commit), and
+@@RESUME@@. Release 1.1 still needs one uninterrupted `make signoff` of
+the landed commit; the stage times measured so far are in run 024's
+record.
+
+### Release 1.0
+
 The lane partition `brx_lane` is signed off: the whole `signoff run` in
 both modes gave SIGNOFF PASS (27 checks) on the routed database and GDS
 of run 020 (runs/020_lane_shift_hold.rst, flow of commit f4a88f4, RTL of
@@ -64,8 +104,8 @@ the first session at 4, 10 and 14 threads, and 3 h 17 min in the second
 at 14 threads. Its partition views and netlist, and every top database
 from the clock tree to the final one, are byte for byte those of runs 020
 and 022, so the figures below given for runs 020 and 022 are also run
-023's. Release 1.0 is built from commit aed1b56; the commit that adds its
-record carries the tag `v1.0`.
+023's. Release 1.0 is built from commit aed1b56, and its record was added
+in commit 08546d8.
 
 After the release, the partition's sign-off bench gained the runs
 `bursts`, `lane_reset`, `reset_phase`, `lane_faults`, `random_start`
@@ -172,6 +212,8 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 1.88% VDD, 1.64% VSS at sign-off, an estimate on the SRAMs' stated power (7.32% in run 013 before the SRAM straps) | 014, 022 | met |
 | Release 1.0 from a clean checkout | SIGNOFF PASS at both levels, own checks, views | SIGNOFF PASS `brx_lane` (28 checks) and `gloxinia_brx` (30 checks), also under `--release`; every own check passes; `make handoff` built | 023 (commit aed1b56) | met |
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` | met, in CI |
+| Spare cells | islands at both levels, every cell within 20 um, about 1% of cells | 9 islands, 189 cells (0.76%), worst reach 18.09 um in the partition; 19 islands, 399 cells (0.97%), 18.98 um at the top, 200 fence buffers out of reach | 024 (placed databases, floorplan check) | met at placement; the top's sign-off with them is not yet run |
+| Release 1.1 in one session | one `make signoff` of one commit, at most 6 h, SIGNOFF PASS at both levels | first pass stopped at the top's clock tree stage (fixed in 4c5ed25); partition SIGNOFF PASS in 51 min | 024 | open |
 
 What is closed: the specification, interface, integration and review
 documents, the reference model and its cases, the RTL of both levels at
