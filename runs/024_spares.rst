@@ -223,11 +223,12 @@ TOP_SPARE_ODB=build/gloxinia_brx/route.odb``).
 Stage times
 ===========
 
-The stage times of this run are given below against the clean run of
-commit 437f280 at 14 threads that the plan quotes (3 h 49 min in all).
+The stage times of this run are given below against those quoted for a
+clean run of commit 437f280 at 14 threads with nothing beside it (3 h
+49 min in all), which has no record here.
 
 ======================================  ============  ============
-Stage                                   Plan          Run 024
+Stage                                   Quoted        Run 024
 ======================================  ============  ============
 partition, synthesis to sign-off        23 min        51 min
 top synthesis to clock tree             11 min        16 min
@@ -246,15 +247,16 @@ views                                   5 min         not reached
 
 The partition's detailed routing alone took 23.7 minutes here, at 14
 threads with nothing beside it (run 023's at 4 threads: 45.6 minutes),
-so the partition's 23 minutes of the plan were not reached. Its first
+so the quoted 23 minutes for the partition were not reached. Its first
 pass met 4,101 violations against 3,845 without the spares, and it
 needed a fourth pass to reach 0 where run 023 needed three.
-The top's detailed routing took 69 minutes against the plan's 29, as
+The top's detailed routing took 69 minutes against the quoted 29, as
 in run 021 (60 minutes at 14 threads, 25 violations), and ended with 5
 violations. With the stages finished and release 1.0's ECO, slew and
-sign-off times (run 023: 88, 78 and 43 minutes, sign-off 24 minutes), a
-clean run would take about 7 h 40 min; with the plan's times for the
-stages not yet run, about 5 h 30 min. The stages that set the time are
+sign-off times (run 023: 88, 78 and 43 minutes, fill and GDS 3, sign-off
+24, own checks 31, views 10), a
+clean run would take about 7 h 50 min; with the quoted times for the
+stages not yet run, about 5 h 10 min. The stages that set the time are
 the top's detailed routing and the ECO rounds, which route every net
 again.
 

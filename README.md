@@ -46,10 +46,17 @@ from synthesis to sign-off. The top stopped at its clock tree stage,
 where a spare clock gate's open output stopped the script that takes the
 gates off the tree; commit 4c5ed25 leaves the spares there. The run was
 then resumed from the top's clock tree stage in the same build folder
-(not a release, since it is no longer one run of one commit), and
-@@RESUME@@. Release 1.1 still needs one uninterrupted `make signoff` of
-the landed commit; the stage times measured so far are in run 024's
-record.
+(not a release, since it is no longer one run of one commit). The top
+with its spares came through the tree (setup +0.5 ps, hold +10.0 ps),
+global routing with 0 overflow (+0.6 ps, +10.0 ps after repair) and
+detailed routing with 5 violations (run 021: 25), and was in its first
+ECO round when the record was written, so the top's sign-off, flat
+timing and the other own checks with the spares have not run. Release
+1.1 still needs one uninterrupted `make signoff` of the landed commit.
+The stages finished so far took 51 minutes (partition to sign-off), 16
+and 8.5 (top placement and tree), 46 (global route) and 69 (detailed
+routing), against 23, 11, 50 and 29 minutes quoted for a clean run of
+commit 437f280 at 14 threads, which has no record in `runs/`.
 
 ### Release 1.0
 
@@ -227,7 +234,10 @@ handoff`, with the PHY's black box, abstract and timing model and the
 lane pin order), and the project's own scripts (flat timing, clock skew
 and insertion, Gray pointer buses, SLVT share, floorplan and scan
 targets, pin order, cells per unit, loop count, scan shift and four-state
-simulations), each seen to fail on a bad input.
+simulations), each seen to fail on a bad input. The spare cells are
+placed and checked at both levels (run 024's placed databases) and the
+partition is signed off with them (run 024), with the floorplan check's
+spare items seen to fail on the partition without one island (CI).
 
 What is open (`signoff/pending` holds no row):
 
@@ -237,15 +247,23 @@ What is open (`signoff/pending` holds no row):
   global route of every net at the tree stage (not landed) predicted
   `u_lane2`'s pin within 17 ps of the routed figure, but adds about 40
   minutes to the tree stage and used all eight trunk stages.
-- Global routing of the top spends 36 to 44 minutes in congestion
-  iterations (runs 016, 017, 021) and the whole stage 82 minutes in run
-  021, detailed routing 63 to 94 minutes at 14 threads (runs 021 and
-  017), each ECO round about an hour of detailed routing (runs 018
-  and 021) and the slew stage 49 minutes at 14 threads (run 022), so a top run from
-  synthesis to sign-off takes longer than one working session. The
-  clean-checkout `make signoff` of release 1.0 (run 023) took about 10 h
-  15 min of wall time over two sessions and resumed from its build
-  folder.
+- Release 1.1 is not yet made (run 024 was its first pass). Whether one
+  clean `make signoff` ends within 6 h at 14 threads is not shown: run
+  024 measured the partition at 51 minutes to sign-off, the top's
+  global route at 46 and its detailed routing at 69 (run 021: 60),
+  where 23, 50 and 29 are quoted for a clean run of commit 437f280 (no
+  record in `runs/`). With release 1.0's times for the later stages (run
+  023: ECO rounds 88 and 78 minutes, slew stage 43, sign-off 24, own
+  checks 31, views 10) a clean run comes to about 7 h 50 min, with the
+  quoted times for them about 5 h 10 min. The top's detailed routing
+  and the ECO rounds, which route every net again, set the time.
+  Release 1.0's run (023) took about 10 h 15 min over two sessions.
+- The top with spare cells has not been signed off: its ECO rounds,
+  slew stage, sign-off, flat timing, clock tree, Gray bus, SLVT, scan
+  shift and pin order checks and the views were not reached in run 024.
+- The metal-only ECO that the spares serve has not been tried, and the
+  cause of the DRT-1231 stops that make the flow's ECO route every net
+  again is not found (design review S3).
 - The four-state simulation reads only the outputs, and its elaboration
   defines `SYNTHESIS`, so the RTL's assertions are not in it; they run in
   the Verilator bench (design review case 26).
