@@ -310,7 +310,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's unit checks, the testbench by `signoff run --only
 lock,design,bench,mutants,coverage` on the top and on the partition, the partition flow through global
 placement with its checks, `signoff run --early` on both levels, the
-floorplan check and its bad-input test, the coefficient loop count and the
+floorplan check and its bad-input tests (settings that contradict the
+placement, and the partition without one spare island), the coefficient
+loop count and the
 four-state simulation, each with its bad-input test.
 
 The flow stages of each level are make targets, for example
@@ -320,4 +322,10 @@ The flow stages of each level are make targets, for example
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each,
 then the own checks, and last `make handoff`, which builds the views for
 chip integration into `build/handoff/` from the databases that it signed
-off; it takes hours and runs outside CI.
+off; it takes hours and runs outside CI. A release runs it alone on the
+machine, from a clean checkout with an empty build folder, at one thread
+count (`make signoff THREADS=14`).
+
+`make lane-spare-image` and `make top-spare-image` draw the spare islands
+and their 20 um reach over a level's final database
+(`build/LEVEL/spares.png`; `TOP_SPARE_ODB` names another top database).
