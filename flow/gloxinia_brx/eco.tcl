@@ -21,14 +21,14 @@ set round     [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "first
 if {$round eq "first"} {
   set prefix     eco
   set parasitics route.spef
-  set inputs     {func eco_clock.odb shift eco_func.odb route eco_shift.odb}
+  set inputs     {func eco_clock.odb readback eco_func.odb shift eco_func.odb route eco_shift.odb}
   set outputs    {func eco_func.odb shift eco_shift.odb route eco.odb}
   set cell_files {eco_clock_cells.txt eco_func_cells.txt eco_shift_cells.txt}
   set router_drc route_drc.rpt
 } elseif {$round eq "last"} {
   set prefix     eco_last
   set parasitics eco.spef
-  set inputs     {func eco.odb shift eco_last_func.odb route eco_last_shift.odb}
+  set inputs     {func eco.odb readback eco_last_func.odb shift eco_last_func.odb route eco_last_shift.odb}
   set outputs    {func eco_last_func.odb shift eco_last_shift.odb route eco_last.odb}
   set cell_files {eco_last_func_cells.txt eco_last_shift_cells.txt}
   set router_drc eco_drc.rpt
@@ -283,6 +283,17 @@ proc split_slew_nets {report_file master_name} {
   return $split
 }
 
+# The route step judges the shift step against the func step's database
+# read back as it reads its own, with the routed SPEF. The func step's own
+# figure rests on estimates for the nets that it changed, and run 024's
+# read 5.7 ps there and 3.7 ps read back, before and after the shift step
+# alike.
+if {$step eq "readback"} {
+  write_slack_table $build_dir/${prefix}_readback.rpt [slack_rows readback]
+  puts "eco: func step read back"
+  exit
+}
+
 # Starting slack
 set block [ord::get_db_block]
 set rows [slack_rows [expr {$step eq "route" ? "repaired" : "before"}]]
@@ -477,12 +488,13 @@ if {$step eq "func"} {
 }
 
 # The shift step must leave functional setup as the func step left it. The
-# func step's figures come back from its report, rounded to 0.1 ps.
+# func step's figures come back from the readback report, rounded to
+# 0.1 ps.
 if {$step eq "route"} {
-  set handle [open $build_dir/${prefix}_func.rpt]
+  set handle [open $build_dir/${prefix}_readback.rpt]
   set func_rows {}
   foreach line [split [read $handle] \n] {
-    if {[regexp {^after\s+(\S+)\s+setup\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(\d+)$} $line -> corner worst total failing]} {
+    if {[regexp {^readback\s+(\S+)\s+setup\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(\d+)$} $line -> corner worst total failing]} {
       dict set func_rows $corner [list $worst $total $failing]
     }
   }
@@ -493,7 +505,7 @@ if {$step eq "route"} {
       continue
     }
     if {![dict exists $func_rows $corner]} {
-      error "eco: no setup figure at $corner in ${prefix}_func.rpt"
+      error "eco: no setup figure at $corner in ${prefix}_readback.rpt"
     }
     lassign [dict get $func_rows $corner] func_worst func_total func_failing
     if {$worst < $func_worst - $eco_setup_tolerance_ps || $failing > $func_failing} {

@@ -163,7 +163,8 @@ top-route: top-grt-repair
 # Extracted hold and setup repair, and the router's violations, on the
 # routed database. A first session adds core_clk stages where the routed
 # wires leave the flat spread over all sinks wider, each mode is then
-# repaired in a session of its own, func first, and a last session in func
+# repaired in a session of its own, func first, the func step's database
+# is read back as the last session reads it, and that last session in func
 # reroutes the changed nets.
 TOP_SHIFT_SDC := constraints/gloxinia_brx/shift.sdc
 
@@ -173,6 +174,7 @@ top-eco: top-route
 	  sh -c '$(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl \
 	    && $(TOP_OPENROAD) $(TOP_FLOW)/eco_clock.tcl \
 	    && ECO_STEP=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
+	    && ECO_STEP=readback $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
 	    && ECO_STEP=shift SDC=$(TOP_SHIFT_SDC) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
 	    && ECO_STEP=route $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl')
 	@grep '^eco' $(TOP_BUILD)/eco.log
@@ -185,6 +187,7 @@ top-eco-last: top-eco
 	  $(TOP_FLOW)/eco.tcl $(TOP_SHIFT_SDC) $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
 	  sh -c 'ECO_EXTRACT=eco $(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl \
 	    && ECO_ROUND=last ECO_STEP=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
+	    && ECO_ROUND=last ECO_STEP=readback $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
 	    && ECO_ROUND=last ECO_STEP=shift SDC=$(TOP_SHIFT_SDC) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
 	    && ECO_ROUND=last ECO_STEP=route $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl')
 	@grep '^eco' $(TOP_BUILD)/eco_last.log
