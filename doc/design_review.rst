@@ -367,7 +367,8 @@ with their fix and the run that covers each.
 The plan for spare cells and for a release within one working session was
 read against the requirements, the released scripts and the run records
 of release 1.0. The faults are listed below with their fix and the test
-or run that covers each. Run 024 is the release 1.1 run.
+or run that covers each. Run 024 is release 1.1's first pass, which
+signed off the partition and stopped in the top's first ECO round.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +393,9 @@ or run that covers each. Run 024 is the release 1.1 run.
        floorplan check and the scan shift simulation check them apart:
        count, tied clock, SE and SI, open outputs and no chain.
      - The partition's placement and ``make check-floorplan`` in CI;
-       ``make test-scan-shift`` (damage case ``spare``); scan shift at
-       both levels in run 024
+       ``make test-scan-shift`` (damage case ``spare``); the floorplan
+       check at both levels and the partition's scan shift in run 024;
+       the top's scan shift not yet run with spares
    * - S2
      - Folding the slew repair into the last ECO round repeats run 021.
        That round sized and cut nets on the first round's wires and
@@ -403,7 +405,8 @@ or run that covers each. Run 024 is the release 1.1 run.
      - high
      - The slew stage stays as it is. A release at 14 threads with
        nothing beside it needs no fold for time.
-     - The sign-off electrical check in run 024
+     - The top's sign-off electrical check in the release 1.1 run, not
+       yet made (run 024 stopped before the slew stage)
    * - S3
      - Incremental ECO routes stopped on DRT-1231 at pins of untouched top
        cells (a scan flop's SE pin in the correlator, ``mk_seq[5]/D``) in
@@ -414,7 +417,8 @@ or run that covers each. Run 024 is the release 1.1 run.
        metal-only ECO that follows must route only the nets that it
        changes, so the cause of the DRT-1231 stops is to be found in that
        job.
-     - Run 024's stage times; the metal-only ECO (not yet run)
+     - Run 024's stage times (the ECO rounds not completed); the
+       metal-only ECO (not yet run)
    * - S4
      - In the 30.24 um band, a cell at the edge midway between islands
        40 um apart is 25.1 um away. The corner region has about
@@ -440,5 +444,5 @@ or run that covers each. Run 024 is the release 1.1 run.
        the tie, its net and the combinational spares are dont_touch; the
        flip-flops and the clock gate are left unmarked.
      - The supply check of the partition's placement in CI; the floorplan
-       check's supply and dont_touch items; the sign-off grid and lvs
-       checks in run 024
+       check's supply and dont_touch items; the partition's sign-off grid
+       and lvs checks in run 024 (the top's not yet run)

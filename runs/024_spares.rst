@@ -68,8 +68,14 @@ Time (UTC)             Step
                        (2 minutes), 0 overflow
 22:56 to 00:05:01      top detailed routing (the router 64.6 minutes),
                        5 violations left for the ECO
-00:05                  first ECO round started; still running when this
-                       record was written (00:20)
+00:05 to 00:17          first ECO round: clock stages, func repair (426
+                       cells new or resized, setup +5.7 ps at SS in its
+                       own session), shift hold (3 buffers on SI pins)
+00:17                  the ECO's route session stopped on its own guard:
+                       ``eco: functional setup at SS went from 5.7 ps (0
+                       ends) to 3.7 ps (0 ends) after the shift step``;
+                       the own checks and views failed on the missing
+                       top, and the run ended at 00:22
 =====================  ====================================================
 
 CI ran beside the detailed routing from 23:36 to 23:49 (8 threads), so
@@ -79,6 +85,20 @@ The clock tree stage takes every clock gate off the tree before the tree
 is built and reads the net on its GCLK pin; a spare gate's GCLK is open.
 Commit 4c5ed25 leaves the spare gates, which are on no clock net, where
 they are. No stage before it changed.
+
+The ECO's guard compares functional setup after the shift step with the
+func step's figure. The func step's figure (5.7 ps) is taken in its own
+session, on estimated wires for the nets it changed, while the route
+session reads the routed SPEF. Read back the way the route session reads
+it (the same loading, in a session of its own), the func step's database
+gives 3.7 ps at ``u_correlator.agree_part[226]``, exactly as the shift
+step's database does, so the shift step's three hold buffers changed no
+functional path and the guard compared two ways of reading one state.
+Commit 8001dab adds a readback session after the func step in both ECO
+rounds and makes the guard compare against it. On this run's databases
+the guard then passed (3.7 ps against 3.7 ps) and the reroute of 49,220
+nets started; it was stopped there, so the ECO rounds with the spares
+have not been run to the end.
 
 Partition ``brx_lane``
 ======================
@@ -178,16 +198,16 @@ The top's figures move by no more than the repair targets allow: the
 flow repairs setup to 0 and hold to 10 ps at each stage, and both levels
 end near those targets in both runs. The tree's spread and latest
 arrival move by about 3 ps with a placement that works around 19 fixed
-islands. The ECO rounds, the slew stage, the top's sign-off and flat
-timing had not run when this record was written, so the top's sign-off
-figures (setup, hold, skew and insertion flat, IR drop, power) are not
-yet known for release 1.1.
+islands. The ECO rounds, the slew stage, the top's sign-off and flat timing did
+not run to the end, so the top's sign-off figures (setup, hold, skew and
+insertion flat, IR drop, power) are not yet known for release 1.1.
 
 Own checks
 ==========
 
 The floorplan and scan check ran by hand on both placed databases of
-this run with the committed script (one thread):
+this run with the committed script (one thread), before the run's own
+step ran it again:
 
 ::
 
@@ -206,9 +226,28 @@ this run with the committed script (one thread):
     check_floorplan: 6484 scan flops, 6484 chained, 38 spare flops left out
     check_floorplan: PASS against flow/gloxinia_brx/settings.tcl
 
-The other own checks (flat timing, clock tree, Gray buses, SLVT share,
-scan shift, four-state, loop count, pin order) and the views need the
-top's final database and had not run.
+After the top stopped, the resumed run went through the own checks and
+views as ``make signoff`` does (00:17 to 00:22). These passed:
+
+::
+
+    signoff: check-floorplan
+    check_floorplan: 2423 scan flops, 2423 chained, 18 spare flops left out
+    check_floorplan: PASS against flow/brx_lane/settings.tcl
+    signoff: check-floorplan-top
+    check_floorplan: 6484 scan flops, 6484 chained, 38 spare flops left out
+    check_floorplan: PASS against flow/gloxinia_brx/settings.tcl
+    signoff: scan-shift-lane
+    scan_shift: 2423 flops on 3 chains, 2423 scan flops in the netlist besides 18 spare flops
+    scan_shift: PASS
+    signoff: four-state
+    four_state: PASS
+    signoff: check-loop-count
+    check_loop_count: PASS
+
+Flat timing, clock tree, Gray buses, SLVT share, the top's scan shift,
+the pin order and the views need the top's final database or netlist and
+failed on their absence; they did not judge the spares.
 
 The pictures of specification section 12.4 were drawn from this run's
 partition final database and top placed database by
@@ -236,8 +275,8 @@ top synthesis to clock tree             11 min        16 min
                                                       8.5 min (tree)
 top global route and repair             50 min        46 min
 top detailed routing                    29 min        69 min (CI beside it for 13 min)
-ECO first round                         36 min        not finished
-                                                      when recorded
+ECO first round                         36 min        stopped after
+                                                      12 min (guard)
 ECO last round                          28 min        not reached
 slew stage, fill and GDS                18 min        not reached
 top sign-off                            14 min        not reached
@@ -266,7 +305,7 @@ Verdict
 Open. The partition is signed off with its spares (SIGNOFF PASS, 28
 checks, record 19 of 19), and both placed levels pass the floorplan and
 scan check with the spares checked apart. The top reached detailed
-routing with 5 violations and was in its first ECO round when this
-record was written. Release 1.1 needs one uninterrupted ``make signoff``
-of the landed commit, and whether it ends within 6 h is not yet
-shown.
+routing with 5 violations and stopped in its first ECO round on the
+guard that commit 8001dab corrects. Release 1.1 needs one uninterrupted
+``make signoff`` of the landed commit, and whether it ends within 6 h is
+not yet shown.

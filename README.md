@@ -21,7 +21,7 @@ a clean checkout with an empty build folder.
 | Release | Built from | Record | Sign-off | State |
 |---|---|---|---|---|
 | 1.0 | commit aed1b56 | runs/023_release.rst (added in commit 08546d8) | SIGNOFF PASS `brx_lane` 28 checks, `gloxinia_brx` 30 checks, also under `--release` | released; `git checkout aed1b56` and `make signoff` rebuild it |
-| 1.1 | not yet made | runs/024_spares.rst (first pass) | partition SIGNOFF PASS 28 checks (commit 0716bc1); top not signed off | open |
+| 1.1 | not yet made | runs/024_spares.rst (first pass) | partition SIGNOFF PASS 28 checks (commit 0716bc1); top stopped in its first ECO round, not signed off | open |
 
 ### Release 1.1: spare cells
 
@@ -49,10 +49,17 @@ then resumed from the top's clock tree stage in the same build folder
 (not a release, since it is no longer one run of one commit). The top
 with its spares came through the tree (setup +0.5 ps, hold +10.0 ps),
 global routing with 0 overflow (+0.6 ps, +10.0 ps after repair) and
-detailed routing with 5 violations (run 021: 25), and was in its first
-ECO round when the record was written, so the top's sign-off, flat
-timing and the other own checks with the spares have not run. Release
-1.1 still needs one uninterrupted `make signoff` of the landed commit.
+detailed routing with 5 violations (run 021: 25). Its first ECO round
+then stopped on the flow's own guard, which compared functional setup
+after the shift step (3.7 ps) with the func step's in-session figure
+(5.7 ps); read back the same way, the func step's database also gives
+3.7 ps, so the guard compared two ways of reading one state. Commit
+8001dab reads the func step back in a session of its own and compares
+against that; on run 024's databases the guard then passed and the
+reroute started, but the ECO rounds were not run to the end. The top's
+sign-off, flat timing and the own checks that need the final top have
+not run with the spares. Release 1.1 still needs one uninterrupted
+`make signoff` of the landed commit.
 The stages finished so far took 51 minutes (partition to sign-off), 16
 and 8.5 (top placement and tree), 46 (global route) and 69 (detailed
 routing), against 23, 11, 50 and 29 minutes quoted for a clean run of
@@ -220,7 +227,7 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Release 1.0 from a clean checkout | SIGNOFF PASS at both levels, own checks, views | SIGNOFF PASS `brx_lane` (28 checks) and `gloxinia_brx` (30 checks), also under `--release`; every own check passes; `make handoff` built | 023 (commit aed1b56) | met |
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` | met, in CI |
 | Spare cells | islands at both levels, every cell within 20 um, about 1% of cells | 9 islands, 189 cells (0.76%), worst reach 18.09 um in the partition; 19 islands, 399 cells (0.97%), 18.98 um at the top, 200 fence buffers out of reach | 024 (placed databases, floorplan check) | met at placement; the top's sign-off with them is not yet run |
-| Release 1.1 in one session | one `make signoff` of one commit, at most 6 h, SIGNOFF PASS at both levels | first pass stopped at the top's clock tree stage (fixed in 4c5ed25); partition SIGNOFF PASS in 51 min | 024 | open |
+| Release 1.1 in one session | one `make signoff` of one commit, at most 6 h, SIGNOFF PASS at both levels | first pass stopped at the top's clock tree stage (fixed in 4c5ed25), and resumed, in the first ECO round's guard (fixed in 8001dab); partition SIGNOFF PASS in 51 min | 024 | open |
 
 What is closed: the specification, interface, integration and review
 documents, the reference model and its cases, the RTL of both levels at
@@ -261,6 +268,8 @@ What is open (`signoff/pending` holds no row):
 - The top with spare cells has not been signed off: its ECO rounds,
   slew stage, sign-off, flat timing, clock tree, Gray bus, SLVT, scan
   shift and pin order checks and the views were not reached in run 024.
+  The ECO guard's readback session (commit 8001dab) has passed on run
+  024's databases but has not yet been through a whole ECO round.
 - The metal-only ECO that the spares serve has not been tried, and the
   cause of the DRT-1231 stops that make the flow's ECO route every net
   again is not found (design review S3).
