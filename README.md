@@ -21,7 +21,7 @@ a clean checkout with an empty build folder.
 | Release | Built from | Record | Sign-off | State |
 |---|---|---|---|---|
 | 1.0 | commit aed1b56 | runs/023_release.rst (added in commit 08546d8) | SIGNOFF PASS `brx_lane` 28 checks, `gloxinia_brx` 30 checks, also under `--release` | released; `git checkout aed1b56` and `make signoff` rebuild it |
-| 1.1 | not yet made | runs/024_spares.rst (first pass) | partition SIGNOFF PASS 28 checks (commit 0716bc1); top stopped in its first ECO round, not signed off | open |
+| 1.1 | commit 436b8ad, run 025 in progress | runs/025_release.rst (run 025), runs/024_spares.rst (first pass) | run 025: partition SIGNOFF PASS 28 checks; top through both ECO rounds' repair, not yet signed off when this was written | open |
 
 ### Release 1.1: spare cells
 
@@ -60,10 +60,21 @@ reroute started, but the ECO rounds were not run to the end. The top's
 sign-off, flat timing and the own checks that need the final top have
 not run with the spares. Release 1.1 still needs one uninterrupted
 `make signoff` of the landed commit.
-The stages finished so far took 51 minutes (partition to sign-off), 16
-and 8.5 (top placement and tree), 46 (global route) and 69 (detailed
-routing), against 23, 11, 50 and 29 minutes quoted for a clean run of
-commit 437f280 at 14 threads, which has no record in `runs/`.
+
+Run 025 is the release run: one `make signoff THREADS=14` of commit
+436b8ad from a clean clone with an empty build folder, alone on the
+machine, started at 01:25:03 UTC on 2026-12-27 and not stopped or
+resumed (runs/025_release.rst). When this was written (06:50 UTC) it
+had signed off the partition (SIGNOFF PASS, 28 checks, record 19 of 19,
+its routed database byte for byte run 024's) and taken the top through
+placement, tree, global route, detailed routing (5 violations, the
+database byte for byte run 024's) and the first ECO round, whose
+readback guard passed (3.7 ps against 3.7 ps) and whose reroute of
+every net ended with 0 router violations; its last ECO round was
+routing. Its stage times so far: partition to sign-off 52.7 minutes,
+top synthesis to tree 24.4, global route and repair 46.7, detailed
+routing 67.2, first ECO round 83.5. The top's sign-off, the own checks
+and the views had not run; release 1.1 is not made until they pass.
 
 ### Release 1.0
 
@@ -227,7 +238,7 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Release 1.0 from a clean checkout | SIGNOFF PASS at both levels, own checks, views | SIGNOFF PASS `brx_lane` (28 checks) and `gloxinia_brx` (30 checks), also under `--release`; every own check passes; `make handoff` built | 023 (commit aed1b56) | met |
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` | met, in CI |
 | Spare cells | islands at both levels, every cell within 20 um, about 1% of cells | 9 islands, 189 cells (0.76%), worst reach 18.09 um in the partition; 19 islands, 399 cells (0.97%), 18.98 um at the top, 200 fence buffers out of reach | 024 (placed databases, floorplan check) | met at placement; the top's sign-off with them is not yet run |
-| Release 1.1 in one session | one `make signoff` of one commit, at most 6 h, SIGNOFF PASS at both levels | first pass stopped at the top's clock tree stage (fixed in 4c5ed25), and resumed, in the first ECO round's guard (fixed in 8001dab); partition SIGNOFF PASS in 51 min | 024 | open |
+| Release 1.1 in one session | one `make signoff` of one commit, at most 6 h, SIGNOFF PASS at both levels | run 025 (commit 436b8ad, one uninterrupted run): partition SIGNOFF PASS in 52.7 min; the top through the first ECO round (0 router violations) after 4 h 34 min, in its last ECO round at 5 h 25 min; run 024, the first pass, stopped at the top's tree stage (fixed in 4c5ed25) and the first ECO round's guard (fixed in 8001dab) | 025, 024 | open: over 6 h |
 
 What is closed: the specification, interface, integration and review
 documents, the reference model and its cases, the RTL of both levels at
@@ -254,17 +265,19 @@ What is open (`signoff/pending` holds no row):
   global route of every net at the tree stage (not landed) predicted
   `u_lane2`'s pin within 17 ps of the routed figure, but adds about 40
   minutes to the tree stage and used all eight trunk stages.
-- Release 1.1 is not yet made (run 024 was its first pass). Whether one
-  clean `make signoff` ends within 6 h at 14 threads is not shown: run
-  024 measured the partition at 51 minutes to sign-off, the top's
-  global route at 46 and its detailed routing at 69 (run 021: 60),
-  where 23, 50 and 29 are quoted for a clean run of commit 437f280 (no
-  record in `runs/`). With release 1.0's times for the later stages (run
-  023: ECO rounds 88 and 78 minutes, slew stage 43, sign-off 24, own
-  checks 31, views 10) a clean run comes to about 7 h 50 min, with the
-  quoted times for them about 5 h 10 min. The top's detailed routing
-  and the ECO rounds, which route every net again, set the time.
-  Release 1.0's run (023) took about 10 h 15 min over two sessions.
+- Release 1.1 is not yet made. One clean `make signoff` at 14 threads
+  does not end within 6 h: run 025 had used 5 h 25 min when this was
+  written and was in its last ECO round, with the slew stage, the top's
+  sign-off, the own checks and the views still to run. Its stages took
+  52.7 minutes (partition to sign-off), 24.4 (top synthesis to tree),
+  46.7 (global route and repair), 67.2 (detailed routing) and 83.5
+  (first ECO round), against 23, 11, 50, 29 and 36 minutes quoted for a
+  clean run of commit 437f280 (no record in `runs/`). Release 1.0's own
+  runs without spares took as long: detailed routing 60 minutes (run
+  021, 14 threads), first ECO round 88 (run 023). The time is set by
+  the top's detailed routing and the first ECO round, which routes
+  every net again from its guides (about 2 h 30 min together), not by
+  the spares.
 - The top with spare cells has not been signed off: its ECO rounds,
   slew stage, sign-off, flat timing, clock tree, Gray bus, SLVT, scan
   shift and pin order checks and the views were not reached in run 024.
