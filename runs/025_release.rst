@@ -48,13 +48,13 @@ Time (UTC)             Step
                        drivers, 11 sized up, 6 nets split), func repair
                        (67 cells, readback setup +6.7 ps at SS), shift
                        step (9 cells), reroute of 143 nets
-06:15 to 06:45         the reroute's first attempt stopped on one pin
+06:15 on               the reroute's first attempt stopped on one pin
                        without access (DRT-1231) on the untouched net
                        ``scan_en_leaf_430_net_4``; the flow routed that
                        net again too, in a second attempt
 =====================  ====================================================
 
-This record was written while the run went on, at 06:50 UTC (5 h 25
+This record was written while the run went on, at 06:45 UTC (5 h 20
 minutes in), and is completed when the run ends.
 
 Partition ``brx_lane``

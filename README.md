@@ -64,7 +64,7 @@ not run with the spares. Release 1.1 still needs one uninterrupted
 Run 025 is the release run: one `make signoff THREADS=14` of commit
 436b8ad from a clean clone with an empty build folder, alone on the
 machine, started at 01:25:03 UTC on 2026-12-27 and not stopped or
-resumed (runs/025_release.rst). When this was written (06:50 UTC) it
+resumed (runs/025_release.rst). When this was written (06:45 UTC) it
 had signed off the partition (SIGNOFF PASS, 28 checks, record 19 of 19,
 its routed database byte for byte run 024's) and taken the top through
 placement, tree, global route, detailed routing (5 violations, the
@@ -238,7 +238,7 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Release 1.0 from a clean checkout | SIGNOFF PASS at both levels, own checks, views | SIGNOFF PASS `brx_lane` (28 checks) and `gloxinia_brx` (30 checks), also under `--release`; every own check passes; `make handoff` built | 023 (commit aed1b56) | met |
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` | met, in CI |
 | Spare cells | islands at both levels, every cell within 20 um, about 1% of cells | 9 islands, 189 cells (0.76%), worst reach 18.09 um in the partition; 19 islands, 399 cells (0.97%), 18.98 um at the top, 200 fence buffers out of reach | 024 (placed databases, floorplan check) | met at placement; the top's sign-off with them is not yet run |
-| Release 1.1 in one session | one `make signoff` of one commit, at most 6 h, SIGNOFF PASS at both levels | run 025 (commit 436b8ad, one uninterrupted run): partition SIGNOFF PASS in 52.7 min; the top through the first ECO round (0 router violations) after 4 h 34 min, in its last ECO round at 5 h 25 min; run 024, the first pass, stopped at the top's tree stage (fixed in 4c5ed25) and the first ECO round's guard (fixed in 8001dab) | 025, 024 | open: over 6 h |
+| Release 1.1 in one session | one `make signoff` of one commit, at most 6 h, SIGNOFF PASS at both levels | run 025 (commit 436b8ad, one uninterrupted run): partition SIGNOFF PASS in 52.7 min; the top through the first ECO round (0 router violations) after 4 h 34 min, in its last ECO round at 5 h 20 min; run 024, the first pass, stopped at the top's tree stage (fixed in 4c5ed25) and the first ECO round's guard (fixed in 8001dab) | 025, 024 | open: over 6 h |
 
 What is closed: the specification, interface, integration and review
 documents, the reference model and its cases, the RTL of both levels at
@@ -266,7 +266,7 @@ What is open (`signoff/pending` holds no row):
   `u_lane2`'s pin within 17 ps of the routed figure, but adds about 40
   minutes to the tree stage and used all eight trunk stages.
 - Release 1.1 is not yet made. One clean `make signoff` at 14 threads
-  does not end within 6 h: run 025 had used 5 h 25 min when this was
+  does not end within 6 h: run 025 had used 5 h 20 min when this was
   written and was in its last ECO round, with the slew stage, the top's
   sign-off, the own checks and the views still to run. Its stages took
   52.7 minutes (partition to sign-off), 24.4 (top synthesis to tree),
