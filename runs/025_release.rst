@@ -48,14 +48,34 @@ Time (UTC)             Step
                        drivers, 11 sized up, 6 nets split), func repair
                        (67 cells, readback setup +6.7 ps at SS), shift
                        step (9 cells), reroute of 143 nets
-06:15 on               the reroute's first attempt stopped on one pin
-                       without access (DRT-1231) on the untouched net
-                       ``scan_en_leaf_430_net_4``; the flow routed that
-                       net again too, in a second attempt
+06:15 to about 06:40   the reroute's first attempt stopped in its first
+                       iteration on one pin without access (DRT-1231),
+                       the SE pin of an untouched scan flop on
+                       ``scan_en_leaf_430_net_4``; the flow opened that
+                       net too and ran the router again
+about 06:40 to 07:01   second attempt: 1,520, then 67 violations, then
+                       DRT-1231 in the third iteration on another
+                       untouched SE pin (``scan_en_leaf_435_net_5``)
+07:01 to 07:45:29      third attempt: 1,579, 129, 91, then 51 violations
+                       through the last two iterations; the round ended
+                       with 51 router violations and 0 antenna nets
+                       (the round 106 minutes)
+07:45 to 07:48:28      slew stage: 0 pins over the limit, no net changed
+07:48 to 07:50:58      fill, final database and GDS
+07:51 to 08:18:20      top ``signoff run``: SIGNOFF PASS, 30 checks
+08:18 to               the own checks on the sign-off outputs
 =====================  ====================================================
 
-This record was written while the run went on, at 06:45 UTC (5 h 20
-minutes in), and is completed when the run ends.
+The run was past 6 h before its last ECO round ended. So that the
+release bars could be judged within the working session, the
+partition's ``signoff run --release`` ran beside the top's last ECO round
+and sign-off from 07:02 on at one core (``-j 1``), and the top's from
+08:20 on at four cores (``-j 4``) beside the own checks, each with its
+own output folder. The stage times from 07:02 on are therefore a little
+long.
+
+This record was written while the run went on, at 06:45 UTC and at
+08:25 UTC, when the own checks were running.
 
 Partition ``brx_lane``
 ======================
@@ -122,6 +142,107 @@ first to run through the readback guard of commit 8001dab:
     readback FF     setup       200.6          0.0        0
     readback FF     hold         10.0          0.0        0
 
+Top ``gloxinia_brx`` sign-off
+=============================
+
+The top's ``signoff run`` (07:51 to 08:18) on the final database and GDS
+of this run, with the spares, on the current testbench file:
+
+::
+
+    signoff 1.6d: gloxinia_brx (block, asap7)
+    PASS  lock        2 of 2 items passed, 0 s
+    PASS  design      14 of 14 items passed, 8 s
+    PASS  placement   4 of 4 items passed, 49 s
+    PASS  bench       20 of 20 items passed, 66 s
+    PASS  size        2 of 2 items passed, 71 s
+    PASS  grid        7 of 7 items passed, 98 s
+    PASS  structure   6 of 6 items passed, 113 s
+    PASS  macros      15 of 15 items passed, 160 s
+    PASS  equiv       6 of 6 items passed, 166 s
+    PASS  coverage    3 of 3 items passed, 167 s
+    PASS  crossings   7 of 7 items passed, 174 s
+    PASS  electrical  13 of 13 items passed, 212 s
+    PASS  parasitics  3 of 3 items passed, 214 s
+    PASS  slack       36 of 36 items passed, 222 s
+    PASS  corners     11 of 11 items passed, 231 s
+    PASS  power       8 of 8 items passed, 636 s
+    PASS  lvs         7 of 7 items passed, 770 s
+    PASS  routing     6 of 6 items passed, 775 s
+    PASS  exceptions  3 of 3 items passed, 866 s
+    PASS  clocks      10 of 10 items passed, 867 s
+    PASS  constrained 19 of 19 items passed, 867 s
+    PASS  sdc         27 of 27 items passed, 867 s
+    PASS  rtl         6 of 6 items passed, 988 s
+    PASS  ir          2 of 2 items passed, 1024 s
+    PASS  gatesim     24 of 24 items passed, 1060 s
+    PASS  mutants     2 of 2 items passed, 1258 s
+    PASS  drc         3 of 3 items passed, 1639 s
+    PASS  levels      1 of 1 items passed, 0 s
+    PASS  goals       3 of 3 items passed, 0 s
+    PASS  record      21 of 21 items passed, 0 s
+    figures: bench_marker_latency_cycles=788 bench_latency_spread_cycles=0 synth_cells=37629
+             die_area_um2=76408 cell_area_um2=6679 wire_length_um=5.263e+05 power_mw=98.343
+             setup_slack_ns=0.006559 hold_slack_ns=0.009963 timed_endpoints=36835
+    SIGNOFF PASS gloxinia_brx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+(N/A lines left out.) The gate-level check ran the latency run on this
+run's final netlist: 788 cycles, spread 0.
+
+The last ECO round's router ended with 51 violations in its own report
+(``eco_last_drc.rpt``: 28 metal spacing, 10 shorts, 6 cut spacing, 6
+end-of-line keep-out, 1 end-of-line spacing), many of them between the
+``core_clk`` trunk nets, which carry a non-default rule, and the rails.
+The sign-off command's routing check on the same final database found 0
+rule violations, 0 shorts and 0 opens of 50,181 signal nets, and its drc
+(the kit's deck on the GDS) and lvs checks passed. The ECO rounds of
+runs 021 to 023 had ended with 0 router violations. Why the router's
+count and the sign-off reading differ here is not found; the flow
+carries the router's count to the slew stage without stopping on it.
+
+Figures against release 1.0
+===========================
+
+Release 1.0's figures are runs 020 (partition) and 022 (top), which run
+023 rebuilt byte for byte. Slack, area, power and IR drop are the
+sign-off command's; the top's tree figures are the flow's final report
+on the extracted wires.
+
+======================================  ============  ============
+Figure                                  Release 1.0   Run 025
+======================================  ============  ============
+partition setup, func, SS               +7.5 ps       +7.7 ps
+partition hold, func, FF                +14.4 ps      +17.2 ps
+partition hold, shift, FF               +14.0 ps      +11.0 ps
+partition IR drop                       0.254%        0.243%
+partition cell area                     3,568.9 um2   3,599.5 um2
+partition utilization, die              56.8%,        57.3%,
+                                        6,679.6 um2   6,679.6 um2
+partition power, SS                     5.460 mW      5.466 mW
+top setup, func, SS                     +7.3 ps       +6.6 ps
+top hold, func, FF                      +9.9 ps       +10.0 ps
+top worst slew, SS                      311.1 ps      316.9 ps
+top IR drop, VDD / VSS                  1.88% /       1.82% /
+                                        1.64%         1.89%
+top cell area                           6,653.1 um2   6,679.0 um2
+top cells (no taps, no fill)            45,919        46,291
+top utilization                         52.5%         52.5%
+top die area                            76,338 um2    76,408 um2
+top power                               98.51 mW      98.34 mW
+top wire length                         534,096 um    526,299 um
+======================================  ============  ============
+
+The partition's figures are run 024's and are explained in its record.
+At the top the spares add 51.25 um2 of cells and one row of the band
+(70.6 um2 of die); the rest of the area change is repair. Setup at SS
+moves by 0.7 ps and hold by 0.1 ps, within what the ECO's repair targets
+leave (setup to 5 ps, hold to 10 ps). The worst slew is on another pin,
+under the 320 ps limit. VSS drop rises from 1.64% to 1.89% (limit 2.5%)
+and VDD drop falls from 1.88% to 1.82%; the worst VSS point is at
+``wire15520`` (258.6, 180.4 um), at the east edge of the band. The cause
+of the VSS change was not examined. Wire length falls by 1.5% after the
+first ECO round's reroute of every net.
+
 Stage times
 ===========
 
@@ -147,6 +268,29 @@ top detailed route                  29 min      67.2 min    60 min (run
                                                             threads)
 ECO first round                     36 min      83.5 min    88 min (run
                                                             023)
-ECO last round                      28 min      running     78 min (run
+ECO last round                      28 min      105.9 min   78 min (run
+                                    (0 viol.)   (51 viol.)  023)
+slew stage, fill and GDS            18 min      5.5 min     46 min (run
+                                                            023)
+top sign-off                        14 min      27.4 min    24 min (run
                                                             023)
 ==================================  ==========  ==========  ===============
+
+From the start to the top's SIGNOFF PASS the run took 6 h 53 min
+(01:25:03 to 08:18:20), against the 6 h target, and the own checks and
+the views came after that. Three stages make most of the time: the
+top's detailed routing (67.2 minutes), the first ECO round (83.5, of
+which 69 are the reroute of every net from its guides) and the last ECO
+round (105.9, of which about 90 are three router attempts, two of them
+stopped by DRT-1231). None of the three comes from the spares: release
+1.0's runs without spares took 60 minutes to route the top (run 021)
+and 88 and 78 minutes for the ECO rounds (run 023), and both DRT-1231
+stops of this run fell on SE pins of scan flops that no ECO step had
+touched, as in runs 017, 018 and 021. Those two flops stood 5.3 um and
+4.6 um from hold buffers that the last round's func step had added
+(read from ``eco_last_shift.odb`` by a short OpenROAD script, not
+committed), and their cells were locked during legalization, so they
+did not move. The times quoted for commit 437f280 (23 minutes for the
+partition, 29 for the top's detailed routing, 36 and 28 for the ECO
+rounds) were not reached by this run or by any run on record here; the
+partition's detailed routing alone took 27.2 minutes.

@@ -21,7 +21,7 @@ a clean checkout with an empty build folder.
 | Release | Built from | Record | Sign-off | State |
 |---|---|---|---|---|
 | 1.0 | commit aed1b56 | runs/023_release.rst (added in commit 08546d8) | SIGNOFF PASS `brx_lane` 28 checks, `gloxinia_brx` 30 checks, also under `--release` | released; `git checkout aed1b56` and `make signoff` rebuild it |
-| 1.1 | commit 436b8ad, run 025 in progress | runs/025_release.rst (run 025), runs/024_spares.rst (first pass) | run 025: partition SIGNOFF PASS 28 checks; top through both ECO rounds' repair, not yet signed off when this was written | open |
+| 1.1 | commit 436b8ad (run 025) | runs/025_release.rst (run 025), runs/024_spares.rst (first pass) | run 025: SIGNOFF PASS `brx_lane` 28 checks and `gloxinia_brx` 30 checks, with the spares | open: the run took 6 h 53 min to the top's sign-off; own checks, views and `--release` were running when this was written |
 
 ### Release 1.1: spare cells
 
@@ -61,20 +61,24 @@ sign-off, flat timing and the own checks that need the final top have
 not run with the spares. Release 1.1 still needs one uninterrupted
 `make signoff` of the landed commit.
 
+
 Run 025 is the release run: one `make signoff THREADS=14` of commit
 436b8ad from a clean clone with an empty build folder, alone on the
 machine, started at 01:25:03 UTC on 2026-12-27 and not stopped or
-resumed (runs/025_release.rst). When this was written (06:45 UTC) it
-had signed off the partition (SIGNOFF PASS, 28 checks, record 19 of 19,
-its routed database byte for byte run 024's) and taken the top through
-placement, tree, global route, detailed routing (5 violations, the
-database byte for byte run 024's) and the first ECO round, whose
-readback guard passed (3.7 ps against 3.7 ps) and whose reroute of
-every net ended with 0 router violations; its last ECO round was
-routing. Its stage times so far: partition to sign-off 52.7 minutes,
-top synthesis to tree 24.4, global route and repair 46.7, detailed
-routing 67.2, first ECO round 83.5. The top's sign-off, the own checks
-and the views had not run; release 1.1 is not made until they pass.
+resumed (runs/025_release.rst). It gave SIGNOFF PASS on `brx_lane` (28
+checks, record 19 of 19, 52.7 minutes from synthesis; its databases and
+views byte for byte run 024's) and on `gloxinia_brx` (30 checks, record
+21 of 21) with the spares at 08:18:20, 6 h 53 min after the start: top
+setup +6.6 ps at SS, hold +10.0 ps at FF, worst slew 316.9 ps, IR drop
+1.82% VDD and 1.89% VSS, 6,679.0 um2 of cells, 52.5% utilization, die
+76,408 um2, 98.34 mW. The first ECO round is the first to pass the
+readback guard (3.7 ps against 3.7 ps) and ended with 0 router
+violations; the last round's router stopped twice on DRT-1231 at SE pins
+of untouched scan flops and ended its third attempt with 51 violations
+in its own report, where the sign-off routing, drc and lvs checks on the
+final database and GDS found none. The own checks, the views and
+`signoff run --release` on each level were running when this was
+written (08:25 UTC), so release 1.1 is not yet made.
 
 ### Release 1.0
 
@@ -237,8 +241,8 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 1.88% VDD, 1.64% VSS at sign-off, an estimate on the SRAMs' stated power (7.32% in run 013 before the SRAM straps) | 014, 022 | met |
 | Release 1.0 from a clean checkout | SIGNOFF PASS at both levels, own checks, views | SIGNOFF PASS `brx_lane` (28 checks) and `gloxinia_brx` (30 checks), also under `--release`; every own check passes; `make handoff` built | 023 (commit aed1b56) | met |
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` | met, in CI |
-| Spare cells | islands at both levels, every cell within 20 um, about 1% of cells | 9 islands, 189 cells (0.76%), worst reach 18.09 um in the partition; 19 islands, 399 cells (0.97%), 18.98 um at the top, 200 fence buffers out of reach | 024 (placed databases, floorplan check) | met at placement; the top's sign-off with them is not yet run |
-| Release 1.1 in one session | one `make signoff` of one commit, at most 6 h, SIGNOFF PASS at both levels | run 025 (commit 436b8ad, one uninterrupted run): partition SIGNOFF PASS in 52.7 min; the top through the first ECO round (0 router violations) after 4 h 34 min, in its last ECO round at 5 h 20 min; run 024, the first pass, stopped at the top's tree stage (fixed in 4c5ed25) and the first ECO round's guard (fixed in 8001dab) | 025, 024 | open: over 6 h |
+| Spare cells | islands at both levels, every cell within 20 um, about 1% of cells | 9 islands, 189 cells (0.76%), worst reach 18.09 um in the partition; 19 islands, 399 cells (0.97%), 18.98 um at the top, 200 fence buffers out of reach | 024 (placed databases, floorplan check), 025 (sign-off) | met; both levels signed off with them in run 025 |
+| Release 1.1 in one session | one `make signoff` of one commit, at most 6 h, SIGNOFF PASS at both levels | run 025 (commit 436b8ad, one uninterrupted run): SIGNOFF PASS at both levels with the spares, the top's after 6 h 53 min; run 024, the first pass, stopped at the top's tree stage (fixed in 4c5ed25) and the first ECO round's guard (fixed in 8001dab) | 025, 024 | open: over 6 h, own checks and release bars not yet on record |
 
 What is closed: the specification, interface, integration and review
 documents, the reference model and its cases, the RTL of both levels at
@@ -266,23 +270,27 @@ What is open (`signoff/pending` holds no row):
   `u_lane2`'s pin within 17 ps of the routed figure, but adds about 40
   minutes to the tree stage and used all eight trunk stages.
 - Release 1.1 is not yet made. One clean `make signoff` at 14 threads
-  does not end within 6 h: run 025 had used 5 h 20 min when this was
-  written and was in its last ECO round, with the slew stage, the top's
-  sign-off, the own checks and the views still to run. Its stages took
-  52.7 minutes (partition to sign-off), 24.4 (top synthesis to tree),
-  46.7 (global route and repair), 67.2 (detailed routing) and 83.5
-  (first ECO round), against 23, 11, 50, 29 and 36 minutes quoted for a
-  clean run of commit 437f280 (no record in `runs/`). Release 1.0's own
-  runs without spares took as long: detailed routing 60 minutes (run
-  021, 14 threads), first ECO round 88 (run 023). The time is set by
-  the top's detailed routing and the first ECO round, which routes
-  every net again from its guides (about 2 h 30 min together), not by
-  the spares.
-- The top with spare cells has not been signed off: its ECO rounds,
-  slew stage, sign-off, flat timing, clock tree, Gray bus, SLVT, scan
-  shift and pin order checks and the views were not reached in run 024.
-  The ECO guard's readback session (commit 8001dab) has passed on run
-  024's databases but has not yet been through a whole ECO round.
+  does not end within 6 h: run 025 reached the top's SIGNOFF PASS after
+  6 h 53 min, and the own checks and views come after that. Its stages
+  took 52.7 minutes (partition to sign-off), 24.4 (top synthesis to
+  tree), 46.7 (global route and repair), 67.2 (detailed routing), 83.5
+  (first ECO round), 105.9 (last ECO round), 5.5 (slew stage, fill and
+  GDS) and 27.4 (top sign-off), against 23, 11, 50, 29, 36, 28, 18 and 14
+  minutes quoted for a clean run of commit 437f280 (no record in
+  `runs/`). Release 1.0's runs without spares took as long (detailed
+  routing 60 minutes in run 021, ECO rounds 88 and 78 in run 023). The
+  time is set by the top's detailed routing, the first ECO round's
+  reroute of every net (69 minutes) and the last round's router
+  attempts (about 90 minutes, two stopped by DRT-1231 on untouched SE
+  pins), not by the spares.
+- The top with spare cells is signed off (run 025, SIGNOFF PASS 30
+  checks), and the ECO guard's readback passed in both rounds, but the
+  own checks on it (flat timing, clock tree, Gray bus, SLVT, scan shift,
+  pin order) and the views were running when this was written and are
+  not on record. The last ECO round's router ended with 51 violations
+  in its own report that the sign-off routing, drc and lvs checks do not
+  find; the cause is not found, and the flow does not stop on the
+  router's count.
 - The metal-only ECO that the spares serve has not been tried, and the
   cause of the DRT-1231 stops that make the flow's ECO route every net
   again is not found (design review S3).
