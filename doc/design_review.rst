@@ -395,7 +395,8 @@ signed off the partition and stopped in the top's first ECO round.
      - The partition's placement and ``make check-floorplan`` in CI;
        ``make test-scan-shift`` (damage case ``spare``); the floorplan
        check at both levels and the partition's scan shift in run 024;
-       the top's scan shift not yet run with spares
+       the top's scan shift with spares was running in run 025 when
+       this was written
    * - S2
      - Folding the slew repair into the last ECO round repeats run 021.
        That round sized and cut nets on the first round's wires and
@@ -405,8 +406,8 @@ signed off the partition and stopped in the top's first ECO round.
      - high
      - The slew stage stays as it is. A release at 14 threads with
        nothing beside it needs no fold for time.
-     - The top's sign-off electrical check in the release 1.1 run, not
-       yet made (run 024 stopped before the slew stage)
+     - The top's sign-off electrical check in run 025 (release 1.1's
+       run): 0 pins over the slew limit, worst 316.9 ps at SS
    * - S3
      - Incremental ECO routes stopped on DRT-1231 at pins of untouched top
        cells (a scan flop's SE pin in the correlator, ``mk_seq[5]/D``) in
@@ -417,8 +418,13 @@ signed off the partition and stopped in the top's first ECO round.
        metal-only ECO that follows must route only the nets that it
        changes, so the cause of the DRT-1231 stops is to be found in that
        job.
-     - Run 024's stage times (the ECO rounds not completed); the
-       metal-only ECO (not yet run)
+     - Run 025's stage times: the first round's reroute of every net
+       took 69 minutes and ended with 0 router violations; the last
+       round's incremental route stopped twice on DRT-1231 at SE pins of
+       untouched scan flops 4.6 and 5.3 um from new hold buffers, and
+       its third attempt ended with 51 violations in the router's report
+       that the sign-off routing and drc checks do not find. The cause is
+       not found; the metal-only ECO is not yet run
    * - S4
      - In the 30.24 um band, a cell at the edge midway between islands
        40 um apart is 25.1 um away. The corner region has about
@@ -444,5 +450,5 @@ signed off the partition and stopped in the top's first ECO round.
        the tie, its net and the combinational spares are dont_touch; the
        flip-flops and the clock gate are left unmarked.
      - The supply check of the partition's placement in CI; the floorplan
-       check's supply and dont_touch items; the partition's sign-off grid
-       and lvs checks in run 024 (the top's not yet run)
+       check's supply and dont_touch items; the sign-off grid and lvs
+       checks of both levels in run 025
