@@ -294,3 +294,13 @@ did not move. The times quoted for commit 437f280 (23 minutes for the
 partition, 29 for the top's detailed routing, 36 and 28 for the ECO
 rounds) were not reached by this run or by any run on record here; the
 partition's detailed routing alone took 27.2 minutes.
+
+Layout picture
+==============
+
+The spare islands and their 20 um reach over this run's final top
+database, drawn by ``make top-spare-image`` (``runs/025_release_top.png``):
+ten islands in the band, nine in the corner region, the partitions and
+the SRAMs beside them.
+
+.. image:: 025_release_top.png
