@@ -243,6 +243,50 @@ and VDD drop falls from 1.88% to 1.82%; the worst VSS point is at
 of the VSS change was not examined. Wire length falls by 1.5% after the
 first ECO round's reroute of every net.
 
+Own checks
+==========
+
+``make signoff`` ran the own checks on the sign-off outputs from 08:18
+on. Flat timing of the top with all four placements of the partition
+passed in both modes at SS and FF (56 figures):
+
+===========================================  ============  ============  ==========
+Figure (own check)                           Release 1.0   Run 025       Limit
+===========================================  ============  ============  ==========
+func setup, core_clk, SS (flat-timing)       +7.3 ps       +6.6 ps       0
+func hold, core_clk, FF (flat-timing)        +9.1 ps       +9.8 ps       0
+shift setup, scan_clk, SS (flat-timing)      +307.8 ps     +251.3 ps     0
+shift hold, scan_clk, FF (flat-timing)       +9.1 ps       +9.8 ps       0
+core_clk skew, SS (clock-tree)               71.5 ps       163.0 ps      100 ps
+core_clk skew, FF (clock-tree)               65.6 ps       141.4 ps      100 ps
+core_clk insertion, SS (clock-tree)          526.0 ps      576.0 ps      600 ps
+core_clk insertion, FF (clock-tree)          340.7 ps      390.1 ps      600 ps
+lane_rclk skew, SS (clock-tree)              -             29.4 ps       80 ps
+===========================================  ============  ============  ==========
+
+The clock tree check failed: ``core_clk`` spreads over 163.0 ps at SS
+and 141.4 ps at FF over all 12,091 sinks, against 100 ps, so ``make
+signoff`` cannot end with every own check passing and release 1.1 is
+not made by this run. The latest sinks are in ``u_lane2``
+(``u_lane2/u_ffe.products[402]``, 576.0 ps at SS). The ECO's clock step
+(``eco_clock.rpt``) read ``u_lane2``'s partition pin at 374.3 ps at SS
+on the routed wires, against 236.0 to 243.0 ps for the other three
+partitions; in release 1.0 it read 294.9 ps there. At the tree stage the
+two runs estimated that pin alike (240.4 ps in run 025, 240.9 ps in
+release 1.0, ``cts_balance.rpt``), so the 80 ps come with the routing of
+the ``u_lane2`` branch, which is not yet traced to a net or layer. The
+clock step balances only by adding stages ahead of the earlier sinks,
+and adds none where the latest sink would pass 570 ps; with
+``u_lane2``'s latest sink at 593.4 ps already it added nothing (release
+1.0: 8 stages, 90.9 ps to 69.8 ps estimated). The flat timing passes
+with this spread, since the paths into and out of ``u_lane2`` have the
+slack shown above.
+
+Shift setup fell from +307.8 to +251.3 ps: the worst path runs from the
+``scan_en`` port through ``wire16722`` and ``wire16721``, two of the
+buffers that the last ECO round's shift step put on the ``scan_en``
+trunk (60 and 99 ps), to ``u_lane0``'s falling-edge capture flops.
+
 Stage times
 ===========
 

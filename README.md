@@ -21,7 +21,7 @@ a clean checkout with an empty build folder.
 | Release | Built from | Record | Sign-off | State |
 |---|---|---|---|---|
 | 1.0 | commit aed1b56 | runs/023_release.rst (added in commit 08546d8) | SIGNOFF PASS `brx_lane` 28 checks, `gloxinia_brx` 30 checks, also under `--release` | released; `git checkout aed1b56` and `make signoff` rebuild it |
-| 1.1 | commit 436b8ad (run 025) | runs/025_release.rst (run 025), runs/024_spares.rst (first pass) | run 025: SIGNOFF PASS `brx_lane` 28 checks and `gloxinia_brx` 30 checks, with the spares | open: the run took 6 h 53 min to the top's sign-off; own checks, views and `--release` were running when this was written |
+| 1.1 | commit 436b8ad (run 025) | runs/025_release.rst (run 025), runs/024_spares.rst (first pass) | run 025: SIGNOFF PASS `brx_lane` 28 checks and `gloxinia_brx` 30 checks, with the spares | not made: the own clock tree check fails (`core_clk` flat skew 163.0 ps at SS against 100), and the run took 6 h 53 min to the top's sign-off |
 
 ### Release 1.1: spare cells
 
@@ -76,9 +76,17 @@ readback guard (3.7 ps against 3.7 ps) and ended with 0 router
 violations; the last round's router stopped twice on DRT-1231 at SE pins
 of untouched scan flops and ended its third attempt with 51 violations
 in its own report, where the sign-off routing, drc and lvs checks on the
-final database and GDS found none. The own checks, the views and
-`signoff run --release` on each level were running when this was
-written (08:25 UTC), so release 1.1 is not yet made.
+final database and GDS found none. Flat timing of all four placements
+passed in both modes at SS and FF (func setup +6.6 ps, hold +9.8 ps;
+shift setup +251.3 ps, hold +9.8 ps). The own clock tree check failed:
+`core_clk` spreads over 163.0 ps at SS and 141.4 ps at FF over all
+sinks (limit 100 ps; release 1.0: 71.5 and 65.6 ps). `u_lane2`'s
+partition pin reads 374.3 ps at SS on the routed wires (release 1.0:
+294.9 ps), though the tree stage estimated it alike in both runs (240.4
+and 240.9 ps), and the ECO's clock step adds no stage once the latest
+sink passes 570 ps (593.4 ps here). So release 1.1 is not made by run
+025. The remaining own checks, the views and `signoff run --release`
+on each level were still running when this was written (08:45 UTC).
 
 ### Release 1.0
 
@@ -229,7 +237,7 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Top timing at global route | - | -0.2 ps setup (1 end), +10.0 ps hold at FF after both repairs (-116.6 ps, 457 ends, before them); run 017: +0.2 ps, +10.0 ps | 021, 017 | closed by the ECO |
 | Top routing | routed, no violation | 0 overflow; 25 router violations after detailed routing (run 021), 0 after the ECO's last round and the slew stage | 021, 022 | met (sign-off routing check) |
 | lane_rclk skew and insertion from the pin | 80 ps, 350 ps | 28.0 ps and 253.7 ps (flow report on extracted wires), 21.8 ps and 244.3 ps (sign-off outputs of run 007) | 014, 007 | met in the partition |
-| core_clk skew and insertion | 100 ps, 600 ps | flat over all sinks on the sign-off outputs: 71.5 ps and 526.0 ps at SS, 65.6 ps and 340.7 ps at FF | 022, `make clock-tree` | met |
+| core_clk skew and insertion | 100 ps, 600 ps | flat over all sinks on the sign-off outputs: 71.5 ps and 526.0 ps at SS, 65.6 ps and 340.7 ps at FF (release 1.0); run 025 with the spares: 163.0 ps and 576.0 ps at SS, 141.4 ps and 390.1 ps at FF | 022, 025, `make clock-tree` | met in release 1.0; missed in run 025 (skew) |
 | Gray pointer delay and bit skew | 700 ps, 150 ps | 232.6 ps (read pointer), 42.9 ps (write pointer), SS, in all four places flat | 022, `make gray-bus` | met |
 | Flat timing, both modes, SS and FF | met | run 022's top with run 020's partition: setup +7.3 ps at SS, hold +9.1 ps at FF (func); shift setup +307.8 ps, hold +9.1 ps (run 018's top: setup -123.7 ps, hold -1.1 ps) | 022 and 020, `make flat-timing` | met |
 | Channels | at most 12 um | 11.976 and 11.844 um | floorplan of commit ce742d2 | met |
@@ -284,10 +292,14 @@ What is open (`signoff/pending` holds no row):
   attempts (about 90 minutes, two stopped by DRT-1231 on untouched SE
   pins), not by the spares.
 - The top with spare cells is signed off (run 025, SIGNOFF PASS 30
-  checks), and the ECO guard's readback passed in both rounds, but the
-  own checks on it (flat timing, clock tree, Gray bus, SLVT, scan shift,
-  pin order) and the views were running when this was written and are
-  not on record. The last ECO round's router ended with 51 violations
+  checks), the ECO guard's readback passed in both rounds and flat
+  timing passes, but the own clock tree check fails on `core_clk` skew
+  (163.0 ps at SS, limit 100): `u_lane2`'s routed branch arrives 80 ps
+  later than in release 1.0 and the ECO's clock step, capped at a
+  latest sink of 570 ps, adds no stage. Which net or layer of that
+  branch takes the 80 ps is not found. The Gray bus, SLVT, scan shift
+  and pin order checks and the views were running when this was
+  written and are not on record. The last ECO round's router ended with 51 violations
   in its own report that the sign-off routing, drc and lvs checks do not
   find; the cause is not found, and the flow does not stop on the
   router's count.
