@@ -74,8 +74,8 @@ and sign-off from 07:02 on at one core (``-j 1``), and the top's from
 own output folder. The stage times from 07:02 on are therefore a little
 long.
 
-This record was written while the run went on, at 06:45 UTC and at
-08:25 UTC, when the own checks were running.
+This record was written while the run went on, at 06:45, 08:25 and
+08:55 UTC; its last part says what had not ended by then.
 
 Partition ``brx_lane``
 ======================
@@ -262,6 +262,8 @@ core_clk skew, FF (clock-tree)               65.6 ps       141.4 ps      100 ps
 core_clk insertion, SS (clock-tree)          526.0 ps      576.0 ps      600 ps
 core_clk insertion, FF (clock-tree)          340.7 ps      390.1 ps      600 ps
 lane_rclk skew, SS (clock-tree)              -             29.4 ps       80 ps
+Gray read pointer delay, SS (gray-bus)       232.6 ps      205.4 ps      700 ps
+SLVT share, flat (slvt-share)                4.5%          4.5%          32%
 ===========================================  ============  ============  ==========
 
 The clock tree check failed: ``core_clk`` spreads over 163.0 ps at SS
@@ -281,6 +283,14 @@ and adds none where the latest sink would pass 570 ps; with
 1.0: 8 stages, 90.9 ps to 69.8 ps estimated). The flat timing passes
 with this spread, since the paths into and out of ``u_lane2`` have the
 slack shown above.
+
+The other own checks that had run when this record was last written
+passed: gray-bus and slvt-share (above), the floorplan and scan check at
+both levels, the scan shift simulations (2,423 flops on 3 chains in the
+partition besides its 18 spare flops; 16,176 flops on 20 chains flat at
+the top besides 110 spare flops, the top's first run with spares) and
+the four-state simulation. The loop count, pin order check and ``make
+handoff`` were running at 08:55 UTC and are not on record here.
 
 Shift setup fell from +307.8 to +251.3 ps: the worst path runs from the
 ``scan_en`` port through ``wire16722`` and ``wire16721``, two of the
@@ -348,3 +358,25 @@ ten islands in the band, nine in the corner region, the partitions and
 the SRAMs beside them.
 
 .. image:: 025_release_top.png
+
+Release bars
+============
+
+``signoff run --release`` on the partition (started 07:02 at one core)
+and on the top (started 08:20 at four cores), each with its own output
+folder, had not ended at 08:55 UTC; every check that they had reported
+by then passed. Their verdicts are not on record.
+
+Verdict
+=======
+
+Run 025 is one uninterrupted clean ``make signoff`` of commit 436b8ad.
+Both levels give SIGNOFF PASS with the spare cells (28 and 30 checks,
+record 19 of 19 and 21 of 21), and flat timing of all four placements
+passes in both modes at SS and FF. Release 1.1 is not made by it: the
+own clock tree check fails on ``core_clk`` flat skew (163.0 ps at SS,
+141.4 ps at FF, against 100 ps), and the run took 6 h 53 min to the
+top's sign-off, against 6 h. The skew comes from ``u_lane2``'s routed
+clock branch, 80 ps later than in release 1.0, which the ECO's clock
+step does not balance once the latest sink is past 570 ps; the time
+comes from the top's detailed routing and the two ECO rounds' routing.
