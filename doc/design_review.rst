@@ -395,8 +395,8 @@ signed off the partition and stopped in the top's first ECO round.
      - The partition's placement and ``make check-floorplan`` in CI;
        ``make test-scan-shift`` (damage case ``spare``); the floorplan
        check at both levels and the partition's scan shift in run 024;
-       the top's scan shift with spares was running in run 025 when
-       this was written
+       the top's scan shift with spares in run 025 (16,176 flops on 20
+       chains besides 110 spare flops)
    * - S2
      - Folding the slew repair into the last ECO round repeats run 021.
        That round sized and cut nets on the first round's wires and
