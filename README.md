@@ -253,7 +253,7 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Release 1.0 from a clean checkout | SIGNOFF PASS at both levels, own checks, views | SIGNOFF PASS `brx_lane` (28 checks) and `gloxinia_brx` (30 checks), also under `--release`; every own check passes; `make handoff` built | 023 (commit aed1b56) | met |
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` | met, in CI |
 | Spare cells | islands at both levels, every cell within 20 um, about 1% of cells | 9 islands, 189 cells (0.76%), worst reach 18.09 um in the partition; 19 islands, 399 cells (0.97%), 18.98 um at the top, 200 fence buffers out of reach | 024 (placed databases, floorplan check), 025 (sign-off) | met; both levels signed off with them in run 025 |
-| Release 1.1 in one session | one `make signoff` of one commit, at most 6 h, SIGNOFF PASS at both levels | run 025 (commit 436b8ad, one uninterrupted run): SIGNOFF PASS at both levels with the spares, the top's after 6 h 53 min; run 024, the first pass, stopped at the top's tree stage (fixed in 4c5ed25) and the first ECO round's guard (fixed in 8001dab) | 025, 024 | open: over 6 h, own checks and release bars not yet on record |
+| Release 1.1 in one session | one `make signoff` of one commit, at most 6 h, SIGNOFF PASS at both levels | run 025 (commit 436b8ad, one uninterrupted run): SIGNOFF PASS at both levels with the spares, the top's after 6 h 53 min; run 024, the first pass, stopped at the top's tree stage (fixed in 4c5ed25) and the first ECO round's guard (fixed in 8001dab) | 025, 024 | open: over 6 h, and the own clock tree check fails (core_clk skew 163.0 ps) |
 
 What is closed: the specification, interface, integration and review
 documents, the reference model and its cases, the RTL of both levels at
