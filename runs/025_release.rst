@@ -289,8 +289,9 @@ passed: gray-bus and slvt-share (above), the floorplan and scan check at
 both levels, the scan shift simulations (2,423 flops on 3 chains in the
 partition besides its 18 spare flops; 16,176 flops on 20 chains flat at
 the top besides 110 spare flops, the top's first run with spares) and
-the four-state simulation. The loop count, pin order check and ``make
-handoff`` were running at 08:55 UTC and are not on record here.
+the four-state simulation, and then the loop count and the pin order
+check (200 rows against the integration notes). ``make handoff`` was
+running at 09:00 UTC and is not on record here.
 
 Shift setup fell from +307.8 to +251.3 ps: the worst path runs from the
 ``scan_en`` port through ``wire16722`` and ``wire16721``, two of the
@@ -362,10 +363,18 @@ the SRAMs beside them.
 Release bars
 ============
 
-``signoff run --release`` on the partition (started 07:02 at one core)
-and on the top (started 08:20 at four cores), each with its own output
-folder, had not ended at 08:55 UTC; every check that they had reported
-by then passed. Their verdicts are not on record.
+``signoff run --release`` on the partition, started at 07:02 at one
+core with its own output folder, ended at 08:45:45 with SIGNOFF PASS
+(28 checks, record 19 of 19, lock 2 of 2):
+
+::
+
+    signoff run --release -j 1 signoff/brx_lane.toml --out build/signoff/brx_lane_release
+    SIGNOFF PASS brx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's, started at 08:20 at four cores, had not ended at 09:00 UTC;
+the 24 checks that it had reported by then passed. Its verdict is not
+on record.
 
 Verdict
 =======

@@ -87,9 +87,10 @@ and 240.9 ps), and the ECO's clock step adds no stage once the latest
 sink passes 570 ps (593.4 ps here). So release 1.1 is not made by run
 025. The Gray bus, SLVT, floorplan (both levels), scan shift (both
 levels, the top's first run with spares: 16,176 flops on 20 chains
-besides 110 spare flops) and four-state checks passed; the loop count,
-pin order check, views and `signoff run --release` on each level were
-still running when this was written (08:55 UTC).
+besides 110 spare flops), four-state, loop count and pin order checks
+passed, and `signoff run --release` gave SIGNOFF PASS on the partition
+(28 checks, record 19 of 19); the views and the top's `--release` run
+were still running when this was written (09:00 UTC).
 
 ### Release 1.0
 
@@ -300,9 +301,9 @@ What is open (`signoff/pending` holds no row):
   (163.0 ps at SS, limit 100): `u_lane2`'s routed branch arrives 80 ps
   later than in release 1.0 and the ECO's clock step, capped at a
   latest sink of 570 ps, adds no stage. Which net or layer of that
-  branch takes the 80 ps is not found. The loop count and pin order
-  checks, the views and the release bars of run 025 were running when
-  this was written and are not on record. The last ECO round's router ended with 51 violations
+  branch takes the 80 ps is not found. The views and the top's release
+  bars of run 025 were running when this was written and are not on
+  record. The last ECO round's router ended with 51 violations
   in its own report that the sign-off routing, drc and lvs checks do not
   find; the cause is not found, and the flow does not stop on the
   router's count.
