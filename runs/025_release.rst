@@ -290,8 +290,10 @@ both levels, the scan shift simulations (2,423 flops on 3 chains in the
 partition besides its 18 spare flops; 16,176 flops on 20 chains flat at
 the top besides 110 spare flops, the top's first run with spares) and
 the four-state simulation, and then the loop count and the pin order
-check (200 rows against the integration notes). ``make handoff`` was
-running at 09:00 UTC and is not on record here.
+check (200 rows against the integration notes). ``make handoff`` then
+built the views into the run's ``build/handoff/``, and ``make signoff``
+ended at 09:03:34 with ``signoff: failed: clock-tree`` and exit status
+2, 7 h 38 min after its start.
 
 Shift setup fell from +307.8 to +251.3 ps: the worst path runs from the
 ``scan_en`` port through ``wire16722`` and ``wire16721``, two of the
@@ -372,7 +374,7 @@ core with its own output folder, ended at 08:45:45 with SIGNOFF PASS
     signoff run --release -j 1 signoff/brx_lane.toml --out build/signoff/brx_lane_release
     SIGNOFF PASS brx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The top's, started at 08:20 at four cores, had not ended at 09:00 UTC;
+The top's, started at 08:20 at four cores, had not ended at 09:08 UTC;
 the 24 checks that it had reported by then passed. Its verdict is not
 on record.
 

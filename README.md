@@ -89,8 +89,10 @@ sink passes 570 ps (593.4 ps here). So release 1.1 is not made by run
 levels, the top's first run with spares: 16,176 flops on 20 chains
 besides 110 spare flops), four-state, loop count and pin order checks
 passed, and `signoff run --release` gave SIGNOFF PASS on the partition
-(28 checks, record 19 of 19); the views and the top's `--release` run
-were still running when this was written (09:00 UTC).
+(28 checks, record 19 of 19). `make handoff` built the views, and
+`make signoff` ended at 09:03:34 on the failed clock tree check, 7 h 38
+min after its start; the top's `--release` run had not ended when this
+was written (09:08 UTC).
 
 ### Release 1.0
 
@@ -301,9 +303,8 @@ What is open (`signoff/pending` holds no row):
   (163.0 ps at SS, limit 100): `u_lane2`'s routed branch arrives 80 ps
   later than in release 1.0 and the ECO's clock step, capped at a
   latest sink of 570 ps, adds no stage. Which net or layer of that
-  branch takes the 80 ps is not found. The views and the top's release
-  bars of run 025 were running when this was written and are not on
-  record. The last ECO round's router ended with 51 violations
+  branch takes the 80 ps is not found. The top's release bars of run
+  025 are not on record (the run had not ended). The last ECO round's router ended with 51 violations
   in its own report that the sign-off routing, drc and lvs checks do not
   find; the cause is not found, and the flow does not stop on the
   router's count.
