@@ -230,13 +230,31 @@ module brx_scheduler
     end
   end
 
+  // words_written counts the words written since the last release, up to
+  // 256. It restarts and steps on the same edges as head_age, so a head
+  // whose age exceeds it starts before the release marker: the rows of its
+  // first words hold no word of this alignment, and the head is stale.
+  logic [8:0] words_written;
+  logic       head_unwritten;
+
+  always_ff @(posedge clk) begin
+    if (release_go) begin
+      words_written <= '0;
+    end else if (word_valid && !words_written[8]) begin
+      words_written <= words_written + 9'd1;
+    end
+  end
+
   // The deadline lies P + DEADLINE_OFFSET words after the start. While the
   // head is not waiting its age is below 2^26, so it is stale when the age
-  // exceeds 255 or reaches that margin, and burst_late then starts as the
-  // age less the margin, which is negative and above -2^9.
-  assign head_margin  = 9'(desc_head.preamble) + 9'(DEADLINE_OFFSET);
-  assign head_waiting = head_age == '0 || head_age[26];
-  assign head_stale   = |head_age[25:8] || {1'b0, head_age[7:0]} >= head_margin;
+  // exceeds 255, exceeds the words written since the release or reaches
+  // that margin, and burst_late then starts as the age less the margin,
+  // which is negative and above -2^9.
+  assign head_margin    = 9'(desc_head.preamble) + 9'(DEADLINE_OFFSET);
+  assign head_waiting   = head_age == '0 || head_age[26];
+  assign head_unwritten = {1'b0, head_age[7:0]} > words_written;
+  assign head_stale     = |head_age[25:8] || head_unwritten
+                        || {1'b0, head_age[7:0]} >= head_margin;
   assign idle_active  = state == IDLE && run && !restart && desc_valid && !head_waiting;
   assign take         = idle_active && !head_stale;
   assign desc_pop     = idle_active;
