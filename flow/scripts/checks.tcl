@@ -49,85 +49,11 @@ if {[llength $unclocked]} {
   lappend failures "[llength $unclocked] register clock pins without a clock in $mode mode"
 }
 
-# OpenSTA passes no clock through an ICG whose SE is held at 1, so in shift
-# mode the registers behind clock gates are untimed here. Those endpoints
-# are counted apart, and any other unconstrained endpoint fails.
-proc clock_gated {inst} {
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL"} {
-    return 0
-  }
-  set net [$clock getNet]
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set cell [[$driver getInst] getMaster]
-    if {[string match ICG* [$cell getName]]} {
-      return 1
-    }
-    if {![string match BUF* [$cell getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
-
-# Register that drives a net, through buffers.
-proc net_source {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-# An endpoint counts as gated when its own register or the register that
-# launches into it sits behind a clock gate. Only shift mode asks.
-proc gated_endpoint {name} {
-  set block [ord::get_db_block]
-  set term [$block findBTerm $name]
-  if {$term ne "NULL"} {
-    set source [net_source [$term getNet]]
-    return [expr {$source ne "" && [clock_gated $source]}]
-  }
-  set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
-  if {$inst eq "NULL"} {
-    return 0
-  }
-  if {[clock_gated $inst]} {
-    return 1
-  }
-  # With SE held at 1 a scan flop captures SI, and its D pin captures
-  # nothing.
-  if {[file tail $name] eq "D" && [string match SDF* [[$inst getMaster] getName]]} {
-    return 1
-  }
-  set source [net_source [[$inst findITerm [file tail $name]] getNet]]
-  return [expr {$source ne "" && [clock_gated $source]}]
-}
-
-set gated 0
 set loose {}
 foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
-  foreach object [lrange $error 1 end] {
-    if {$mode eq "shift" && [gated_endpoint $object]} {
-      incr gated
-    } else {
-      lappend loose $object
-    }
-  }
+  lappend loose {*}[lrange $error 1 end]
 }
-puts "checks: $gated endpoints behind clock gates untimed by OpenSTA in $mode mode"
+puts "checks: [llength $loose] unconstrained endpoints in $mode mode"
 if {[llength $loose]} {
   puts "checks: unconstrained [lrange $loose 0 9]"
   lappend failures "[llength $loose] unconstrained endpoints in $mode mode"
