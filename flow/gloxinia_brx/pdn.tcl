@@ -126,6 +126,19 @@ set centre_y [expr {([lindex $row_y 0] + [lindex $row_y end]) / 2}]
 set pitch [expr {round($bump_pitch_um * $dbu)}]
 set first_x [expr {$centre_x - $pitch * (($centre_x + $pitch / 2) / $pitch)}]
 set first_y [expr {$centre_y - $pitch / 2 - $pitch * ($centre_y / $pitch)}]
+
+# The notch is the placement blockage at the die's origin
+set notch ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == [$die xMin] && [$box yMin] == [$die yMin]} {
+    set notch $box
+  }
+}
+if {$notch eq ""} {
+  error "pdn: no notch blockage at the die's origin"
+}
+
 set sources [open $build_dir/power_sources.txt w]
 foreach net_name {VDD VSS} {
   set straps {}
@@ -141,6 +154,9 @@ foreach net_name {VDD VSS} {
     set y [expr {$cell_y + $pitch / 2}]
     for {set cell_x $first_x} {$cell_x + $pitch / 2 < [$die xMax]} {incr cell_x $pitch} {
       set x [expr {$cell_x + $pitch / 2}]
+      if {$x < [$notch xMax] && $y < [$notch yMax]} {
+        continue
+      }
       set best ""
       foreach strap $straps {
         lassign $strap strap_x low high
