@@ -50,7 +50,7 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Limits of the search
-set eco_clock_max_stages  3
+set eco_clock_max_stages  5
 set eco_clock_gain_ps     5.0
 set eco_clock_insertion_ps 570.0
 
@@ -237,6 +237,11 @@ dict for {key driver} $drivers {
 # each partition. The spread is the worse of the corners' flat spreads over
 # all sinks, and the latest sink must stay under eco_clock_insertion_ps at
 # each corner. Ties go to fewer stages.
+#
+# Where the routed wires already put the latest sink past that cap, stages
+# may still delay the earlier branches, as long as the latest sink does not
+# move. In run 025 the u_lane2 branch ended at 593.4 ps, so every stage was
+# refused and the spread stayed at 163 ps.
 proc spread_of {ranges delays counts} {
   global corners partitions
   set worst 0.0
@@ -273,6 +278,7 @@ foreach key $keys {
 }
 lassign [spread_of $ranges $delays $none] start_spread start_latest
 set best [list $start_spread 0 $none]
+set insertion_cap [expr {max($eco_clock_insertion_ps, $start_latest)}]
 set total [expr {int(pow($eco_clock_max_stages + 1, [llength $keys]))}]
 for {set code 0} {$code < $total} {incr code} {
   set counts [dict create]
@@ -292,7 +298,7 @@ for {set code 0} {$code < $total} {incr code} {
     continue
   }
   lassign [spread_of $ranges $delays $counts] spread latest
-  if {$latest > $eco_clock_insertion_ps && $stages > 0} {
+  if {$latest > $insertion_cap && $stages > 0} {
     continue
   }
   lassign $best best_spread best_stages
