@@ -354,6 +354,9 @@ Reset              Effect
                    replay buffer contents are not used again.
 ``lane_rst_nK``    Lane K stops writing, drops its lock and flushes its
                    elastic buffer, and deskew restarts for all four lanes.
+                   ``sts_aligned`` falls and ``sym_valid`` stops within 10
+                   core cycles after ``lane_rst_nK`` falls or after a lane
+                   presents its third missed slot word.
                    A burst being sent ends with ``sym_valid`` low, trained
                    contexts are dropped and ``sts_flags`` bit 0 is set.
                    Queued descriptors and the tap store are kept.
@@ -467,8 +470,8 @@ decoder output. They are registered on ``core_clk`` and are listed below.
 Output             Bits   Content
 =================  =====  ====================================================
 ``sts_aligned``    1      deskew in RUN, rises on the release edge
-``sts_align_seq``  16     marker number of the last release, changes only on
-                          a release edge
+``sts_align_seq``  16     marker number of the last release, changes on a
+                          release edge, and is 0 after a core reset
 ``sts_lane_ok``    4      ``lane_ok`` of each partition, one edge late
 ``sts_flags``      8      sticky flags, cleared by a ``STATUS_CLEAR`` write or
                           a core reset

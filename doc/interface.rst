@@ -98,17 +98,17 @@ specification (section 9.1).
 The edges from the edge a that accepts a beat at the port to each of its
 effects are listed below.
 
-==========================================================  ===========
+==========================================================  ============================
 Effect                                                      Edge
-==========================================================  ===========
+==========================================================  ============================
 parser takes the beat (no stall)                            a+1
 descriptor pushed into the FIFO (FIFO not full)             a+1
 tap store write requested and ``mac_ready`` low             a+1
-flag set by the packet visible on ``sts_flags``             a+2
+flag set by the packet visible on ``sts_flags``             a+2 of the beat that sets it
 ``STATUS_CLEAR`` bits cleared on ``sts_flags``              a+2
 register holds the new value                                a+2
 partition copies of ``TARGET_AMP`` and ``REL_SHIFT``        a+3
-==========================================================  ===========
+==========================================================  ============================
 
 The MAC must keep to the rules below.
 
@@ -116,8 +116,8 @@ The MAC must keep to the rules below.
   starts after the previous one's last word E.
 - A descriptor must be accepted at least two cycles before its burst's
   first word S is written, which is about R + 14 core cycles after that
-  word enters the block. A later descriptor is dropped with ``sts_flags``
-  bit 5.
+  word enters the block. A later one is taken or dropped as section 5
+  gives.
 - Each burst's first word must be at least 60 words after the previous
   burst's first word. A closer one is kept and flagged with ``sts_flags``
   bit 4.
@@ -187,8 +187,9 @@ resource is given below.
    * - Descriptor arrival against its burst's first word
      - A descriptor in the FIFO is taken in the first IDLE cycle after its
        first word is written. One that arrives later is still taken while
-       its first word is within 255 words of the write time and its
-       deadline has not passed, and is otherwise dropped with bit 5.
+       its first word is within 255 words of the write time and not before
+       the release marker, and its deadline has not passed, and is
+       otherwise dropped with bit 5.
    * - Output job and training job in one cycle
      - The output job issues. Training issues in every other cycle.
    * - Flag set and ``STATUS_CLEAR`` on one edge
@@ -200,13 +201,20 @@ resource is given below.
        later, so the beat accepted on the fourth edge is taken by the
        parser on the fifth, also while the parser stalls. The reset then
        clears the packet in progress, the descriptor FIFO and the flags.
+       ``sym_*``, ``sts_aligned`` and ``sts_align_seq`` take their reset
+       values on the fifth edge after the pin falls, and ``sts_flags`` is
+       cleared on the sixth, so a flag set by a packet that the parser
+       takes on the fourth edge shows on the fifth. At power-up
+       ``mac_ready`` is undefined until the internal reset is asserted on
+       the fourth edge, and the MAC must not present a beat before then.
    * - Tap store write around the assertion of ``core_rst_n``
      - A configuration write is made when it is granted before the internal
        reset is asserted. One whose last beat is accepted on the third or
        fourth edge after the pin falls is not made, and no flag shows it.
-       The MAC can count a write as made once ``mac_ready`` has been high
-       after its last beat, and must send any other write again after the
-       reset. The tap store keeps its contents over a core reset.
+       The MAC can count a write as made once ``mac_ready`` has risen again
+       after the low that its last beat causes, with no fall of
+       ``core_rst_n`` in between, and must send any other write again after
+       the reset. The tap store keeps its contents over a core reset.
    * - MAC beat in the first cycles after reset ends
      - The internal reset ends on the fourth edge after the pin rises and
        ``mac_ready`` rises on the fifth, so the first beat is accepted on

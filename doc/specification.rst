@@ -145,10 +145,12 @@ Reset              Effect
                    requests a flush (section 3.5), which zeroes both
                    pointers of partition K's elastic buffer. Partition K's
                    core side reports ``lane_ok`` low, so deskew restarts for
-                   all four lanes. A burst being sent ends with
-                   ``sym_valid`` low, trained contexts are dropped and
-                   ``sts_flags`` bit 0 is set. Queued descriptors are kept.
-                   The tap store is kept.
+                   all four lanes. ``sts_aligned`` falls and ``sym_valid``
+                   stops within 10 core cycles after ``lane_rst_nK`` falls
+                   or after a lane presents its third missed slot word. A
+                   burst being sent ends with ``sym_valid`` low, trained
+                   contexts are dropped and ``sts_flags`` bit 0 is set.
+                   Queued descriptors are kept. The tap store is kept.
 ``core_rst_n``     Every core-domain register of the top and of the four
                    partitions that has a reset takes its reset value.
                    Configuration registers return to their defaults, the
@@ -180,7 +182,9 @@ while a reset is asserted.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``mac_ready`` is low from the first cycle in which the top's internal reset
-is asserted until the first cycle after it ends. The MAC port register and
+is asserted until the first cycle after it ends. At power-up ``mac_ready``
+is undefined until the internal reset is asserted on the fourth edge, and
+the MAC must not present a beat before then. The MAC port register and
 the packet parser take the reset one edge after the rest of the top and
 leave it on the same edge, so a beat accepted on the edge that asserts the
 internal reset still reaches the parser before the reset clears it.
@@ -383,7 +387,8 @@ release is seen by deskew only one edge later through ``lane_ok``, so the
 release reaches a buffer that is being zeroed. That release sets the
 underflow flag and moves the state to RUN without a read. The flag keeps
 ``lane_ok`` low until ``seek`` falls, and deskew fails the alignment in RUN
-with ``sts_flags`` bit 0.
+with ``sts_flags`` bit 0. Bit 7 may be set with it, because the first write
+cycle's marker check can fail before deskew sees ``lane_ok`` low.
 
 ``lane_ok`` is high when the synchronized lock is high, the core side may
 read under section 3.5 and the underflow flag is clear.
@@ -565,10 +570,11 @@ State      Behaviour
 =========  ==================================================================
 IDLE       In RUN, looks at the head of the descriptor FIFO in each cycle.
            With a = w - S modulo 2^27 and S the burst's first word: for
-           a = 0 or a >= 2^26 it waits. For a > 255, or when the deadline
-           below has passed, it drops the descriptor and sets
-           ``sts_flags`` bit 5. Otherwise it takes the descriptor, requests
-           the tap store read and moves to LOAD.
+           a = 0 or a >= 2^26 it waits. For a > 255, for S before the
+           release marker, or when the deadline below has passed, it
+           drops the descriptor and sets ``sts_flags`` bit 5. Otherwise
+           it takes the descriptor, requests the tap store read and moves
+           to LOAD.
 LOAD       The read request stands in every LOAD cycle until it is
            granted. When the read is granted in a cycle, the tap store port is
            registered on the next edge, the macro reads on the edge after,
@@ -671,9 +677,10 @@ left the output within R + 34 words.
 A deskew restart clears the training engine, the context FIFO, the output
 job, the correlator and the formatter, and keeps the descriptor FIFO. When
 the engine was not in IDLE or the context FIFO was not empty, the restart
-also sets ``sts_flags`` bit 5. After
-the next release the engine drops each queued descriptor whose first word
-has passed by more than 255 words, or whose deadline has passed, with
+also sets ``sts_flags`` bit 5. A restart on DRAIN's eleventh edge drops
+that context and its write-back. After the next release the engine drops
+each queued descriptor whose first word precedes the release marker or has
+passed by more than 255 words, or whose deadline has passed, with
 ``sts_flags`` bit 5, and keeps later ones.
 
 6.2 Tap store
@@ -687,8 +694,8 @@ each field and zeros above the last.
 
 The single port serves three requests, one per cycle in this order of
 priority: write-back, burst read, configuration write. A request that loses
-waits. A write-back and the next burst's read of the same ONU in one cycle
-therefore give the read the written-back taps. A configuration write waits
+waits. A write-back is served before the next burst's read is requested,
+so that read gets the written-back taps. A configuration write waits
 behind both, with ``mac_ready`` low. The tap store is not initialized by
 reset, so each ONU's entry must be written before its first burst.
 
@@ -721,11 +728,11 @@ The table is the parser's rule. The reference model, run for isolated
 bursts at five strobe phases, never gives fewer passes than the table and
 gives one more at the lowest preamble lengths of each row from 37 up.
 
-The next burst cannot end a first pass, but the engine spends 17 cycles on
+The next burst cannot end a first pass, but the engine spends 16 cycles on
 each burst besides its first pass, so a long run of short bursts can leave
 it behind until a deadline cuts a first pass (section 10.3). Every burst
 gets its full first pass when each burst starts at least 60 words after the
-start of the burst before it. A start at least (P + 17) x 486/625 words
+start of the burst before it. A start at least (P + 16) x 486/625 words
 after the previous start, with P the previous burst's preamble, was
 sufficient in every case that the cycle model of section 10.3 ran. The
 parser checks the first rule with ``sts_flags`` bit 4 (section 9.1) and
@@ -829,7 +836,9 @@ in the cycle in which the parser takes its last beat. A tap store write's
 request stands from the edge on which the parser takes its last beat until
 it is granted. The edges from the acceptance of a beat to each of its
 effects are listed in the interface document (Gloxinia-BRX interface,
-section 3). Every flag is compared only at the end of a packet.
+section 3). Bit 1 is set by the beat on which the fault shows, which is the
+first beat for a fault in it and the last beat for any other, and every
+other flag by the packet's last beat.
 
 9.2 Registers
 -------------
@@ -868,10 +877,14 @@ Bit  Set when
 3    descriptor window holds a marker slot
 4    descriptor passes beyond those that fit, or first word less than
      60 words after the previous accepted descriptor's first word
-5    burst dropped before training or ended by a restart
+5    burst dropped before training, or a restart while the engine was
+     not in IDLE or the context FIFO was not empty
 6    delimiter not found in the search window
 7    marker check failed at the replay write
 ===  ==================================================================
+
+Bits 0, 5 and 7 are visible on the edge after the one on which
+``sts_aligned`` falls or the dropped descriptor leaves the FIFO.
 
 10. Protocol models
 ===================
@@ -938,7 +951,7 @@ R                        224         10
 deadline margin          16          2
 DRAIN                    11 cycles   1 cycle
 LOAD after grant         3 edges     1 edge
-engine overhead          17 cycles   5 cycles
+engine overhead          16 cycles   5 cycles
 P                        32 to 240   6 or 7
 N                        1 to 8      1 to 3
 W + L                    2 or more   2 or 3
@@ -998,6 +1011,7 @@ side's zeroing on the same edge on which deskew decided the release, since
 deskew sees ``lane_ok`` one edge late. The release then reached a lane whose
 buffer was being zeroed. That release is an underflow (section 3.6), which
 keeps ``lane_ok`` low and fails the alignment with ``sts_flags`` bit 0.
+Bit 7 may be set with it.
 
 **5. First pass cut by the deadline.** At R = 10 a descriptor (S = 18,
 P = 6, N = 1) followed a burst whose repeat pass was ended by this burst's
@@ -1008,41 +1022,42 @@ bursts. The question was decided at full size by a count of cycles and a
 cycle model that applies the rules of section 5.4 without reduced sizes
 (``make -C formal chain``).
 
-Besides its first pass the engine spends 17 cycles on a burst: the cycle
+Besides its first pass the engine spends 16 cycles on a burst: the cycle
 that ends a later pass when the next burst has started, 11 in DRAIN, 1 in
-IDLE, 3 in LOAD and 1 lost to a write-back. When a burst's training starts
-within those 17 cycles of S, its first pass always completes at full size,
+IDLE and 3 in LOAD. The write-back is served in that IDLE cycle, before the
+next burst's read is requested in LOAD. When a burst's training starts
+within those 16 cycles of S, its first pass always completes at full size,
 because the output job leaves at least 139 of every 625 cycles free during
 the R words after S and all cycles free after them, which gives at least
-47 + 1.29 (P - 16) free cycles before the deadline. A first pass can
+48 + 1.29 (P - 16) free cycles before the deadline. A first pass can
 therefore only be lost when the engine carries a backlog from earlier
 bursts. A burst and the gap after it last (P + W + L + g) x 625/486 cycles,
 with g = S' - E for the next start S'. The engine work of the burst and its
-output words is at most P + 17 + W + L + 1 cycles, so no backlog can build
+output words is at most P + 16 + W + L + 1 cycles, so no backlog can build
 when every start follows the previous start by at least 60 words. When the
 output words do not fall into the training, the engine keeps pace as long
-as each start follows the previous one by at least (P + 17) x 486/625
-words, which holds for every burst with P of 46 or more.
+as each start follows the previous one by at least (P + 16) x 486/625
+words, which holds for every burst with P of 43 or more.
 
-The cycle model results for runs of equal bursts with N = 1, g = 1 and a
-write-back after each burst are listed below. "After idle" starts the run
-with an idle engine, and "after long" starts it after a burst with L = 2000,
-which keeps the output job busy during the first R words of the run.
+The cycle model results for runs of equal bursts with N = 1 and g = 1 are
+listed below. "After idle" starts the run with an idle engine, and "after
+long" starts it after a burst with L = 2000, which keeps the output job busy
+during the first R words of the run.
 
 =====  =======  =============  =======================  =======================
 P      W + L    Start spacing  First cut, after idle    First cut, after long
 =====  =======  =============  =======================  =======================
-32     2        35 words       burst 57                 burst 15
-32     4        37 words       burst 174                burst 38
+32     2        35 words       burst 75                 burst 18
+32     4        37 words       none in 400              none in 400
 32     5        38 words       none in 400              none in 400
-40     2        43 words       burst 145                burst 35
+40     2        43 words       none in 400              none in 400
 48     2        51 words       none in 400              none in 400
 =====  =======  =============  =======================  =======================
 
-From the first cut on, almost every later burst of the run is cut, and its
-first pass ends 1 to 7 words short. With N = 2 the pass that the next burst
-ends costs one more cycle, and 38 words after a long burst then cut burst 90.
-Runs that mix long payloads with short bursts at the (P + 17) x 486/625
+From the first cut on, every later burst of the run is cut, and its first
+pass ends 1 to 6 words short. With N = 2 the pass that the next burst ends
+costs one more cycle, and 38 words after a long burst gave no cut in 400.
+Runs that mix long payloads with short bursts at the (P + 16) x 486/625
 spacing gave no cut. The guarantee is stated in section 6.3 with these
 rules. The parser checks only the first of them.
 

@@ -12,7 +12,7 @@ STEP     = 486
 MODULUS  = 625
 
 
-def run(bursts, write_back=True):
+def run(bursts):
     # bursts are (S, P, N, W + L), results map each to "full", "dropped" or
     # the words of a first pass that was cut
     queue    = list(bursts)
@@ -22,7 +22,6 @@ def run(bursts, write_back=True):
     phase    = 0
     w        = 0
     cycle    = 0
-    pending  = False
 
     while queue or engine != "IDLE" or contexts:
         phase += STEP
@@ -47,21 +46,15 @@ def run(bursts, write_back=True):
                 if 0 < age and (age > DEPTH - 1 or w >= start + preamble + R - MARGIN):
                     results[queue.pop(0)] = "dropped"
                 elif age > 0:
-                    burst   = queue.pop(0)
-                    engine  = "LOAD"
-                    granted = False
-                    waited  = False
+                    # The last burst's write-back is served in the first
+                    # IDLE cycle, so the read never waits for the port
+                    burst  = queue.pop(0)
+                    engine = "LOAD"
+                    count  = LOAD
 
         elif engine == "LOAD":
-            if not granted:
-                # A write-back holds the tap store port for one cycle
-                granted = not (write_back and pending) or waited
-                waited  = True
-                pending = False
-                count   = LOAD - 1
-            else:
-                count -= 1
-            if granted and count == 0:
+            count -= 1
+            if count == 0:
                 engine  = "TRAIN"
                 pointer = burst[0]
                 passes  = 1
@@ -95,8 +88,7 @@ def run(bursts, write_back=True):
             if count == 0:
                 start, preamble, total, tail = burst
                 contexts.append((start + preamble, start + preamble + tail))
-                pending = True
-                engine  = "IDLE"
+                engine = "IDLE"
 
         if strobe:
             w += 1
