@@ -53,7 +53,7 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload", "+test=bursts", "+test=lane_reset", "+test=reset_phase", "+test=lane_faults", "+test=random_start", "+test=core_reset_marker"]
+    "plusargs": ["+test=workload", "+test=bursts", "+test=lane_reset", "+test=reset_phase", "+test=lane_faults", "+test=random_start", "+test=core_reset_marker", "+test=before_release"]
   },
   "spec": "doc/specification.rst",
   "model": null,

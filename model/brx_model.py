@@ -479,6 +479,7 @@ class BrxCore:
         self.strobe = 1
         self.strobe_log = []
         self.write_time = 0
+        self.words_written = 0
         self.write_port = None
         self.replay = [None] * REPLAY_DEPTH
 
@@ -617,7 +618,7 @@ class BrxCore:
             age = word_diff(w, head.start)
             if age == 0 or age >= WORD_HALF:
                 pass
-            elif age > 255 or deadline_passed(w, head):
+            elif age > 255 or age > self.words_written or deadline_passed(w, head):
                 pop_descriptor = True
                 flags_set |= (1 << FLAG_DROPPED)
                 head.log["dropped"] = c + 1
@@ -778,6 +779,7 @@ class BrxCore:
 
         if writing:
             self.write_time = (w + 1) % WORD_MOD
+            self.words_written += 1
         return self.finish_cycle(flags_set, flags_clear)
 
     def finish_cycle(self, flags_set, flags_clear):

@@ -347,6 +347,26 @@ def test_late_descriptor_dropped():
     assert "taken" not in core.bursts[0].log
 
 
+def early_core(start, cycle=0):
+    descriptor = bm.Descriptor(3, start, 40, 1, 1, 8, write_back=True)
+    packets = [(cycle, last, data) for last, data in descriptor.beats()]
+    return bm.BrxCore(packets=packets, store={3: 0x5A5}, arithmetic=False)
+
+
+def test_descriptor_before_release_marker_dropped():
+    for start, cycle in ((-20, 0), (-1, 0), (-20, bm.write_cycle(100))):
+        core = early_core(start, cycle)
+        core.run_until_quiet()
+        log = core.bursts[0].log
+        assert "dropped" in log and "taken" not in log, (start, cycle)
+        assert core.flags == 1 << bm.FLAG_DROPPED
+        assert core.store == {3: 0x5A5} and not core.grant_log and not core.contexts
+    for start, cycle in ((0, 0), (10, bm.write_cycle(100))):
+        core = early_core(start, cycle)
+        core.run_until_quiet()
+        assert "taken" in core.bursts[0].log and core.flags == 0, (start, cycle)
+
+
 def test_isolated_passes_ends():
     assert bm.isolated_passes(32) == 8
     assert bm.isolated_passes(240) == 2

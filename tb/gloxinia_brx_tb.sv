@@ -1208,11 +1208,16 @@ module gloxinia_brx_tb;
   endtask
 
   task automatic send_queued(logic [15:0] target);
+    send_case_beats(0, queued_beats, target);
+  endtask
+
+  // Case beats first to stop - 1 on the probe inputs
+  task automatic send_case_beats(int first, int stop, logic [15:0] target);
     logic [83:0] entry;
     logic [63:0] data;
     int          index;
-    index = 0;
-    while (index < queued_beats) begin
+    index = first;
+    while (index < stop) begin
       @(negedge core_clk);
       entry = case_packets[index];
       data  = entry[63:0];
@@ -1226,7 +1231,97 @@ module gloxinia_brx_tb;
     end
     @(negedge core_clk);
     probe_mac_valid = 1'b0;
-    queued_sent     = queued_beats;
+    queued_sent     = stop;
+  endtask
+
+  // ==========================================================================
+  // Burst that starts before the release marker
+  // ==========================================================================
+
+  // The first packet of the case, ONU 40's tap store entry, goes out while
+  // the lanes are aligned and the engine is idle. Lane 3 is then reset about
+  // 120 words before the next marker M, which makes M + 2 the target, and
+  // the descriptor whose first word lies 20 words before the target marker
+  // goes out while the lane relocks. The case's words are presented from
+  // the target marker on, since the lanes send them before the release.
+  localparam int EARLY_LANE = 3;
+
+  task automatic run_before_release();
+    logic [64:0] clear [] = new[1];
+    logic [15:0] target;
+    int          first_packet;
+    int          next_cycle;
+    int          cycle;
+    int          early_words;
+    int          errors_before;
+
+    clear[0] = register_beat(8'h05, 32'h0000_00FF);
+    if (!setup_done) begin
+      power_up(1'b0);
+      expect_release("before_release power-up");
+    end
+    stop_case(1'b0);
+    load_case("before_release");
+    first_packet = 1;
+    while (first_packet < queued_beats && !case_packets[first_packet - 1][64])
+      first_packet++;
+    next_cycle = int'(case_expected[0][159:144]);
+
+    // Entry written, flags clear
+    send_packet(clear, 1);
+    while (lane_word_now[EARLY_LANE][10:0] < 11'd1900 ||
+           lane_word_now[EARLY_LANE][10:0] > 11'd1910)
+      @(negedge core_clk);
+    target = lane_word_now[EARLY_LANE][26:11] + 16'd3;
+    send_case_beats(0, first_packet, target);
+    if (sts_flags !== 8'h00 || sts_aligned !== 1'b1)
+      fail($sformatf("before_release: sts_flags %02h, sts_aligned %0d before the lane reset",
+                     sts_flags, sts_aligned));
+
+    // Lane reset while idle
+    relock_mask = 4'b0001 << EARLY_LANE;
+    lanes_reset(relock_mask, RESET_CYCLES);
+    check_flag_zero_set("before_release");
+    if (sts_flags !== 8'h01)
+      fail($sformatf("before_release: sts_flags %02h after the idle lane reset", sts_flags));
+
+    // Descriptor accepted while the lane relocks
+    sample_origin = {target, 11'd0};
+    samples_on    = 1'b1;
+    send_case_beats(first_packet, queued_beats, target);
+    wait_cycles(3);
+    $display("before_release: descriptor for %04h:%0d accepted by edge %0d, target %04h",
+             case_packets[first_packet][47:32] + target, case_packets[first_packet][26:16],
+             core_edges, target);
+    if (sts_flags !== 8'h01 || sts_aligned !== 1'b0)
+      fail($sformatf("before_release: sts_flags %02h, sts_aligned %0d after the descriptor",
+                     sts_flags, sts_aligned));
+
+    // Release, drop and the next burst of ONU 40
+    wait_release(16000, "before_release");
+    if (sts_align_seq !== target)
+      fail($sformatf("before_release: release target %04h, the descriptor was sent for %04h",
+                     sts_align_seq, target));
+    early_words = 0;
+    do begin
+      @(negedge core_clk);
+      cycle = int'(core_edges - release_edge);
+      if (cycle == 8 && sts_flags[5] !== 1'b1)
+        fail($sformatf("before_release: sts_flags %02h 8 cycles after the release, bit 5 expected",
+                       sts_flags));
+      if (cycle < next_cycle && (sym_valid === 1'b1 || sym_start === 1'b1))
+        early_words++;
+    end while (cycle < next_cycle - 1);
+    if (early_words != 0)
+      fail($sformatf("before_release: %0d words sent for the burst that starts before the release marker",
+                     early_words));
+    errors_before = error_count;
+    wait_window("before_release");
+    $display("before_release: next burst of ONU 40 from cycle %0d, %0s", next_cycle,
+             error_count == errors_before ? "as equalized by the entry written before the reset"
+                                          : "with mismatches");
+    if (error_count != errors_before)
+      fail("before_release: the next burst of ONU 40 does not start from the entry written before the reset");
   endtask
 
   // Core resets step over the core cycles that follow one lane edge, and
@@ -2156,7 +2251,8 @@ module gloxinia_brx_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)
         "lane_reset", "reset_phase", "random_start",
-        "reset_edges", "core_reset_marker":          case_name = "resets";
+        "reset_edges", "core_reset_marker",
+        "before_release":                            case_name = "resets";
         "lane_faults":                               case_name = "bursts";
         "mac_port":                                  case_name = "smoke";
         default:                                     case_name = test_name;
@@ -2184,12 +2280,14 @@ module gloxinia_brx_tb;
       "lane_reset":        begin
                              run_lane_reset();
                              run_reset_edges();
+                             run_before_release();
                            end
       "reset_edges":       run_reset_edges();
       "reset_phase":       run_reset_phase();
       "lane_faults":       run_lane_faults();
       "random_start":      run_random_start();
       "core_reset_marker": run_core_reset_marker();
+      "before_release":    run_before_release();
       "mac_port":          run_mac_port();
       default:             run_single(test_name);
     endcase

@@ -67,6 +67,7 @@ MILD = Channel([0.10, 1.0, 0.25, 0.05])
 STRONG = Channel([0.20, 1.0, 0.40, 0.15, 0.05], noise=1.0)
 SHORT = Channel([0.05, 1.0, 0.15])
 FULL_SCALE = Channel([0.10, 1.0, 0.30], scale=40.0, noise=1.0)
+LOW_LEVEL = Channel([0.05, 1.0, 0.15], scale=14.0, noise=0.5)
 
 
 def spike():
@@ -84,26 +85,27 @@ class Burst:
         self.position = (32 * window) // 2 + 3 if position is None else position
         self.delimiter = delimiter
 
+    # Words before the release marker (word 0) are left out of the case.
     def render(self, case):
         d = self.descriptor
         rng = case.rng
-        base = 32 * d.start
-        stop = 32 * (d.end + 1)
-        delimiter_start = 32 * d.first_valid + self.position - MAIN_TAP
+        count = bm.word_diff(d.end + 1, d.start)
+        delimiter_start = 32 * d.preamble + self.position - MAIN_TAP
         pattern = case.delimiter
         symbols = []
-        for symbol in range(base, stop):
+        for symbol in range(32 * count):
             k = symbol - delimiter_start
             if symbol < delimiter_start:
-                symbols.append(PREAMBLE[symbol - base])
+                symbols.append(PREAMBLE[symbol])
             elif k < 32 and self.delimiter:
                 symbols.append(1 if (pattern >> k) & 1 else -1)
             else:
                 symbols.append(rng.choice((-1, 1)))
         samples = self.channel.render(symbols, rng)
-        for word in range(d.start, d.end + 1):
-            offset = 32 * (word - d.start)
-            case.samples[word] = samples[offset:offset + 32]
+        for offset in range(count):
+            word = (d.start + offset) % bm.WORD_MOD
+            if word < WORD_LIMIT:
+                case.samples[word] = samples[32 * offset:32 * offset + 32]
 
 
 # -----------------------------------------------------------------------------
@@ -123,6 +125,7 @@ class Case:
         self.length = 0
         self.queued = 0
         self.faults = ()
+        self.early = False
 
     def send(self, cycle, beats):
         for k, (last, data) in enumerate(beats):
@@ -148,10 +151,12 @@ class Case:
     # ------------------------------------------------------------- model run
 
     def simulate(self, margin=24):
+        # The bench turns the samples on when it sees the release, a dozen
+        # words after the marker, unless the case asks for them early.
         for word in list(self.samples):
             if word % bm.MARKER_PERIOD == 0:
                 self.samples[word] = bm.ZERO_WORD
-            if word < 64 and any(self.samples[word]):
+            if word < 64 and not self.early and any(self.samples[word]):
                 raise ValueError("%s: word %d must be zero" % (self.name, word))
             if word >= WORD_LIMIT:
                 raise ValueError("%s: word %d beyond the case" % (self.name, word))
@@ -529,6 +534,50 @@ def check_kept(case):
     return int(second.log.get("accepted") != first.log["taken"])
 
 
+# ONU 40's entry goes out before a lane reset, the burst that starts 20
+# words before the release marker while the lanes relock (case.queued covers
+# both), and the rest after the release. The bench presents the case's words
+# from the release marker on, so the 20 words of that burst after the marker
+# are the ones it would train on. It is dropped with bit 5.
+# The next burst of ONU 40 has a silent preamble, so training leaves the
+# loaded taps as they are, and a level that keeps the reliabilities below
+# 7, so its output shows a change of one coefficient step in the entry.
+def before_release():
+    case = Case("before_release", 10)
+    case.early = True
+    cycle = case.tap_write(4, 40, SHORT.coeffs())
+    cycle = case.burst(cycle, Burst(40, -20, 40, window=1, passes=1, length=8,
+                                    write_back=True, channel=STRONG))
+    case.queued = len(case.packets)
+    cycle = case.register(cycle + 16, bm.STATUS_CLEAR, 1 << bm.FLAG_ALIGNMENT)
+    plan = Burst(40, 300, 32, window=2, passes=1, length=16, channel=LOW_LEVEL,
+                 position=23)
+    case.burst(max(cycle, lead(300)), plan)
+    for word in range(300, 300 + 32):
+        case.samples[word] = bm.ZERO_WORD
+    return case
+
+
+def check_before_release(case):
+    core = case.core
+    early, later = core.bursts
+    written = bm.coeffs_to_entry(SHORT.coeffs())
+    problems = 0
+    if "dropped" not in early.log or "taken" in early.log:
+        print("  burst before the release marker not dropped")
+        problems += 1
+    if not case.flags >> bm.FLAG_DROPPED & 1:
+        print("  flags %02x, bit 5 expected" % case.flags)
+        problems += 1
+    if core.store.get(40) != written or later.log.get("sent") != later.length:
+        print("  ONU 40 entry %s, next burst sent %s words"
+              % (core.store.get(40), later.log.get("sent")))
+        problems += 1
+    print("  burst before the release marker dropped in cycle %s, next burst of ONU 40"
+          " first output in cycle %s" % (early.log.get("dropped"), later.log.get("first_output")))
+    return problems
+
+
 # The marker after the release fails its check in the cycle in which the
 # last search window word of a burst with no delimiter enters the correlator.
 # The restart clears the search before its result, so bit 6 stays clear. An
@@ -715,7 +764,7 @@ def compress(values):
 # -----------------------------------------------------------------------------
 
 BUILDERS = [smoke, workload, latency, bursts, delimiter, config, resets, threshold, kept,
-            restart]
+            restart, before_release]
 
 
 def main(names):
@@ -732,6 +781,8 @@ def main(names):
             problems += check_kept(case)
         if builder is restart:
             problems += check_restart(case)
+        if builder is before_release:
+            problems += check_before_release(case)
     if not names or "passes" in names:
         passes_table()
     print("generated in %.1f s, %d mismatches" % (time.time() - begin, problems))
