@@ -790,28 +790,25 @@ released database works as follows.
 The block has one supply (VDD) and one ground (VSS). Its supply pins are
 the M9 straps of the top's mesh, and the chip's bumps land on them. Each
 rail takes one feed point in every 40 x 40 um bump cell, on the M9 strap
-nearest the cell's centre among those inside the cell, and the cells over
-the notch have none. The partitions are fed through the top's M7 straps,
-which cross their M6 supply pins, so the chip connects to M9 only.
+nearest the cell's centre among those inside the cell, and a cell whose
+centre lies over the notch has none. The partitions are fed through the
+top's M7 straps, which cross their M6 supply pins, so the chip connects to
+M9 only.
 
 The M8 and M9 straps are 1.92 um wide at a 5.84 um pitch, and the bump
 cells are aligned on the replay SRAM row, so that two columns of points
-stand over it. The feed points of run 016 are listed below, as the power
-grid stage writes them and the sign-off reads them as its sources, 28 for
-VDD and 33 for VSS. Coordinates are in um from the block origin of section
-2.1.
+stand over it. The feed points are listed below, as the power grid stage
+writes them and the sign-off reads them as its sources, 28 for each rail.
+Coordinates are in um from the block origin of section 2.1.
 
 ========================  ============================================  ============================================
 y (um)                    VDD x (um)                                    VSS x (um)
 ========================  ============================================  ============================================
-2.496, 42.496, 82.496,    197.720, 238.600                              177.280, 194.800, 235.680
+2.496, 42.496, 82.496,    197.720, 238.600                              194.800, 235.680
 122.496, 162.496
 202.496, 242.496,         40.040, 75.080, 115.960, 156.840, 197.720,    37.120, 78.000, 118.880, 159.760, 194.800,
 282.496                   238.600                                       235.680
 ========================  ============================================  ============================================
-
-No routed run has used these points yet. Run 013 had sparser M8 and M9
-straps and bump cells aligned on the die's origin.
 
 7.2 Static IR drop
 ------------------

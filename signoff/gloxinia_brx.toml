@@ -126,9 +126,9 @@ reason = "asynchronous lane resets, each buffered once at its port and wired to 
 
 # One feed point a rail in every 40 x 40 um bump cell, on the M9 strap in
 # the cell nearest its centre, as the power grid stage lists them in
-# build/gloxinia_brx/power_sources.txt (copied from run 016's grid). The
+# build/gloxinia_brx/power_sources.txt (copied from run 026's grid). The
 # cells are aligned on the replay SRAM row, so that two columns of points
-# stand over it. The notch has none.
+# stand over it. A cell whose centre lies over the notch has none.
 [power]
 sources.VDD = [
   ["M9", 197.720,   2.496], ["M9", 238.600,   2.496],
@@ -147,21 +147,18 @@ sources.VDD = [
   ["M9", 197.720, 282.496], ["M9", 238.600, 282.496]
 ]
 sources.VSS = [
-  ["M9", 177.280,   2.496], ["M9", 194.800,   2.496],
-  ["M9", 235.680,   2.496], ["M9", 177.280,  42.496],
+  ["M9", 194.800,   2.496], ["M9", 235.680,   2.496],
   ["M9", 194.800,  42.496], ["M9", 235.680,  42.496],
-  ["M9", 177.280,  82.496], ["M9", 194.800,  82.496],
-  ["M9", 235.680,  82.496], ["M9", 177.280, 122.496],
+  ["M9", 194.800,  82.496], ["M9", 235.680,  82.496],
   ["M9", 194.800, 122.496], ["M9", 235.680, 122.496],
-  ["M9", 177.280, 162.496], ["M9", 194.800, 162.496],
-  ["M9", 235.680, 162.496], ["M9",  37.120, 202.496],
-  ["M9",  78.000, 202.496], ["M9", 118.880, 202.496],
-  ["M9", 159.760, 202.496], ["M9", 194.800, 202.496],
-  ["M9", 235.680, 202.496], ["M9",  37.120, 242.496],
-  ["M9",  78.000, 242.496], ["M9", 118.880, 242.496],
-  ["M9", 159.760, 242.496], ["M9", 194.800, 242.496],
-  ["M9", 235.680, 242.496], ["M9",  37.120, 282.496],
-  ["M9",  78.000, 282.496], ["M9", 118.880, 282.496],
-  ["M9", 159.760, 282.496], ["M9", 194.800, 282.496],
-  ["M9", 235.680, 282.496]
+  ["M9", 194.800, 162.496], ["M9", 235.680, 162.496],
+  ["M9",  37.120, 202.496], ["M9",  78.000, 202.496],
+  ["M9", 118.880, 202.496], ["M9", 159.760, 202.496],
+  ["M9", 194.800, 202.496], ["M9", 235.680, 202.496],
+  ["M9",  37.120, 242.496], ["M9",  78.000, 242.496],
+  ["M9", 118.880, 242.496], ["M9", 159.760, 242.496],
+  ["M9", 194.800, 242.496], ["M9", 235.680, 242.496],
+  ["M9",  37.120, 282.496], ["M9",  78.000, 282.496],
+  ["M9", 118.880, 282.496], ["M9", 159.760, 282.496],
+  ["M9", 194.800, 282.496], ["M9", 235.680, 282.496]
 ]
