@@ -679,8 +679,11 @@ proc open_every_net {} {
 # The detailed router can stop with DRT-1231 on a pin that has no access
 # point, on a net that the ECO did not touch. The nets of the pins that it
 # names lose their wires and guides, are routed again, and the router
-# runs again. Any other stop goes straight to the last attempt.
-set eco_route_attempts 3
+# runs again. Any other stop goes straight to the last attempt. The last
+# round changes fewer nets, and its incremental attempts took 21 to
+# 44 minutes in run 025, where the third passed, against over an hour for
+# every net, so it makes four before the last.
+set eco_route_attempts [expr {$round eq "last" ? 5 : 3}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 for {set attempt 1} {1} {incr attempt} {
   if {$attempt == $eco_route_attempts} {
