@@ -770,11 +770,10 @@ released database works as follows.
   ``scan_en``; it stays outside the chains unless the chains are
   stitched again, which changes no base layer.
 - Only the nets that changed lose their wires and are routed again, by
-  incremental global routing and detailed routing. The router can stop
-  with DRT-1231 at the SE pin of an untouched scan flop near a changed
-  cell, so the flow's own ECO rounds also open the ``scan_en`` leaf nets
-  with a pin within 10 um of a changed cell, and route every net again
-  only when the router still stops.
+  incremental global routing and detailed routing. The flow's own first
+  ECO round routes every net again, because incremental routes stopped on
+  DRT-1231 at pins of untouched cells near changed ones in runs 017, 018,
+  021, 025 and 026, and that cause is still to be found.
 - No cell may be added, removed, resized, moved or flipped, fill and taps
   included, and the die, rows and pins stay as they are. The sign-off
   command's ``frozen`` check with ``keep = ["base_layers"]`` against the

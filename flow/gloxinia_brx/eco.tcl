@@ -11,9 +11,10 @@ source flow/gloxinia_brx/backend_settings.tcl
 # hold between scan flops read 339 ps worse than alone), and the shift
 # SDC finds no scan_clk for its port budgets.
 #
-# It runs in two rounds (ECO_ROUND first, last), each rerouting only the
-# nets that it changes. The last round repairs on the first round's
-# extracted wires.
+# It runs in two rounds (ECO_ROUND first, last). The first round's router
+# routes every net again from its guides, which moved setup by up to
+# 28 ps in run 018, so a last round repairs on its extracted wires and
+# reroutes only the nets that it changes.
 set build_dir $::env(BUILD_DIR)
 set step      $::env(ECO_STEP)
 set round     [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "first"}]
@@ -536,7 +537,6 @@ foreach line [split [read $report] \n] {
 close $report
 
 set reroute {}
-set changed_cells {}
 foreach file $cell_files {
   set handle [open $build_dir/$file]
   foreach name [split [string trim [read $handle]] \n] {
@@ -547,7 +547,6 @@ foreach file $cell_files {
     if {$inst eq "NULL"} {
       error "eco: cell $name of $file is not in the database"
     }
-    lappend changed_cells $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -593,60 +592,19 @@ proc reroute_nets {nets build_dir} {
   }
 }
 
-# Scan enable leaf nets near the changes
-# In run 017 and twice in run 025 the router stopped with DRT-1231 on the
-# SE pin of an untouched scan flop whose leaf net kept its wires (4.6 and
-# 5.3 um from new cells in run 025), and it routed that pin once its net
-# was open. So every scan_en leaf net with a pin within
-# eco_enable_reach_um of a changed cell is routed again with them.
-set eco_enable_reach_um 10.0
-set reach [expr {round($eco_enable_reach_um * [$block getDbUnitsPerMicron])}]
-set bins [dict create]
-foreach inst $changed_cells {
-  lassign [$inst getLocation] x y
-  dict lappend bins "[expr {$x / $reach}] [expr {$y / $reach}]" [list $x $y]
-}
-set enable_nets 0
-foreach net [$block getNets] {
-  if {![string match scan_en_leaf_* [$net getName]] || [dict exists $reroute [$net getName]]} {
-    continue
-  }
-  set near 0
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    for {set column [expr {$x / $reach - 1}]} {$column <= $x / $reach + 1 && !$near} {incr column} {
-      for {set row [expr {$y / $reach - 1}]} {$row <= $y / $reach + 1 && !$near} {incr row} {
-        if {![dict exists $bins "$column $row"]} {
-          continue
-        }
-        foreach point [dict get $bins "$column $row"] {
-          lassign $point cell_x cell_y
-          if {abs($cell_x - $x) <= $reach && abs($cell_y - $y) <= $reach} {
-            set near 1
-            break
-          }
-        }
-      }
-    }
-    if {$near} {
-      break
-    }
-  }
-  if {$near} {
-    dict set reroute [$net getName] $net
-    incr enable_nets
-  }
-}
-
 reroute_nets [dict values $reroute] $build_dir
-puts "eco: [dict size $reroute] nets rerouted ([llength $violating] from the router's violations, $enable_nets scan_en leaf nets near changed cells)"
+puts "eco: [dict size $reroute] nets rerouted ([llength $violating] from the router's violations)"
 
-# Every other net keeps its wires. Should the router still stop, the last
-# attempt opens every net and routes the whole top again from its guides,
-# as the route stage did. A net with two or more pins and no guide would
-# then be left open, so it stops the session before any wire is removed.
-proc open_every_net {} {
-  global block
+# Every other net loses its wires too and keeps the global route stage's
+# guides, so the detailed router routes the whole top again from guides,
+# as the route stage did. In run 017 the router, run on the routed wires
+# with only the changed nets open, stopped twice with DRT-1231 on pins of
+# nets that the ECO had not touched: first in its first iteration, and,
+# with that net routed again, in its third (45 minutes in each time). A
+# net with two or more pins and no guide would be left open, so it stops
+# the session before any wire is removed.
+set eco_route_from_guides [expr {$round eq "first"}]
+if {$eco_route_from_guides} {
   set unguided {}
   set opened 0
   foreach net [$block getNets] {
@@ -677,27 +635,19 @@ proc open_every_net {} {
 }
 
 # The detailed router can stop with DRT-1231 on a pin that has no access
-# point, on a net that the ECO did not touch. The nets of the pins that it
-# names lose their wires and guides, are routed again, and the router
-# runs again. Any other stop goes straight to the last attempt. The last
-# round changes fewer nets, and its incremental attempts took 21 to
-# 44 minutes in run 025, where the third passed, against over an hour for
-# every net, so it makes four before the last.
-set eco_route_attempts [expr {$round eq "last" ? 5 : 3}]
+# point, on a net that the ECO did not touch (run 017: the SE pin of a
+# scan flop in u_correlator, 15 minutes into the first iteration). The
+# nets of the pins that it names lose their wires and guides, are routed
+# again, and the router runs again, at most eco_route_attempts times.
+set eco_route_attempts 4
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 for {set attempt 1} {1} {incr attempt} {
-  if {$attempt == $eco_route_attempts} {
-    open_every_net
-  }
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $build_dir/${prefix}_drc.rpt \
     -droute_end_iter $eco_route_end_iteration -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} {
     break
-  }
-  if {$attempt >= $eco_route_attempts} {
-    error "eco: detailed routing failed on attempt $attempt: $message"
   }
   set pins {}
   foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output] {
@@ -717,10 +667,8 @@ for {set attempt 1} {1} {incr attempt} {
       lappend nets $net
     }
   }
-  if {![llength $nets]} {
-    puts "eco: detailed routing attempt $attempt stopped ($message), so the last attempt follows"
-    set attempt [expr {$eco_route_attempts - 1}]
-    continue
+  if {$attempt >= $eco_route_attempts || ![llength $nets]} {
+    error "eco: detailed routing failed on attempt $attempt: $message"
   }
   puts "eco: detailed routing attempt $attempt stopped on [llength $pins] pins without access, and their nets [join [lmap net $nets {$net getName}] {, }] are routed again"
   reroute_nets $nets $build_dir

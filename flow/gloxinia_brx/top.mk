@@ -180,8 +180,8 @@ top-eco: top-route
 	@grep '^eco' $(TOP_BUILD)/eco.log
 	@cat $(TOP_BUILD)/eco_clock.rpt $(TOP_BUILD)/eco_func.rpt $(TOP_BUILD)/eco_shift.rpt
 
-# A last round repairs on the first round's extracted wires and reroutes
-# only what it changes.
+# The first round's router routes every net again from its guides, so a
+# last round repairs on those wires and reroutes only what it changes.
 top-eco-last: top-eco
 	$(call top_stage,eco_last,$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_drc.rpt $(TOP_FLOW)/eco_extract.tcl \
 	  $(TOP_FLOW)/eco.tcl $(TOP_SHIFT_SDC) $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
