@@ -11,9 +11,10 @@ engine drops a descriptor whose first word precedes the release marker
 (scheduler RTL), the top's IR sign-off takes no feed point in a bump cell
 centred over the notch (grid stage and sign-off sources), and the CI
 constraint check no longer waives shift-mode endpoints (flow script,
-which no layout stage reads). The ECO rounds also route only the nets
-that they change, and the ECO's clock step may delay the earlier
-branches when the latest sink already stands past its cap.
+which no layout stage reads). The run also tried ECO rounds that route
+only the nets that they change, which failed and were taken back, and an
+ECO clock step that may delay the earlier branches when the latest sink
+already stands past its cap, which stays.
 
 Tree and sessions
 =================
@@ -22,11 +23,13 @@ The run was made in the working tree on a new machine, with an empty
 build folder, at 14 threads. The partition was built from 14:52 UTC on
 2026-12-27, before any change of this session was committed; none of
 the session's commits touches an input of its stages (its RTL, flow,
-settings and constraints), so it was built from the same inputs as
-commit HEAD_COMMIT. The top was built from 15:39 on with the RTL and
-flow of commit c4a3e5c, which equal those of commit HEAD_COMMIT. The
-stages ran as ``make lane-gds lane-abstract`` and ``make top-gds``, and
-each ``signoff run`` and own check was started by hand in its own output
+settings and constraints), so it was built from the inputs of the
+commit that carries this record. The top was built from 15:39 on with
+the RTL and flow of commit c4a3e5c. Its stages up to detailed routing
+have the same inputs in the commit of this record; its ECO script and
+``top.mk`` were taken back to those of run 025 afterwards (commit
+c4dc931), for the reasons given below. The stages ran as ``make
+lane-gds lane-abstract`` and ``make top-gds``, and each ``signoff run`` and own check was started by hand in its own output
 folder, so this is not one ``make signoff`` run and makes no release.
 Other jobs ran beside the top at times (the partition's sign-off, its
 ``--release`` run and one CI run on a clean clone), so the stage times
@@ -44,8 +47,17 @@ Time (UTC)              Step
 16:31 to 17:35          detailed routing (64 minutes), 2 router violations
 17:36 to 17:45          first ECO round: clock stages (8 added), func
                         repair (243 cells), readback, shift hold (5 cells)
-17:45 to                first ECO round's incremental reroute of 958 nets,
-                        446 of them ``scan_en`` leaf nets near changed cells
+17:45 to 18:03          first ECO round's incremental reroute of 958 nets,
+                        446 of them ``scan_en`` leaf nets near changed
+                        cells: stopped on DRT-1231 (``_63338_/CON``)
+18:03 to 18:40          second attempt with that net open: 11,875, then
+                        4,481 violations, stopped on DRT-1231
+                        (``u_correlator.previous[90]/SI``) in the third
+                        iteration
+18:40 to 19:38          third attempt, every net routed again from its
+                        guides: 22,249, 7,131, 6,491, 4,301, 4,243, then
+                        4,242 violations in iterations 5 to 8; the stage
+                        then failed (below)
 ======================  ===================================================
 
 Partition ``brx_lane``
@@ -106,10 +118,82 @@ estimated the spread over all sinks at 118.9 ps before and 83.9 ps after
 the cap change of commit aaf1690 did not come into play. The remaining
 spread is the top's own registers (418.7 to 502.6 ps).
 
-Not run yet
-===========
+First ECO round
+===============
 
-When this record was written the first ECO round's reroute of every net
-was running. The last ECO round, the slew stage, fill and GDS, the top's
-sign-off, flat timing and the own checks on the top had not run, and no
-``make handoff`` was made.
+The round's repairs met their targets on the routed wires:
+
+::
+
+    eco_func.rpt
+    state    corner check    WNS (ps)     TNS (ps)  failing
+    before   SS     setup       -39.7       -343.1       45
+    before   FF     hold          4.6          0.0        0
+    after    SS     setup         5.2          0.0        0
+    after    FF     hold         10.0          0.0        0
+
+    eco_shift.rpt
+    before   SS     hold        -27.0        -51.4        3
+    before   FF     hold         -2.5         -2.5        1
+    after    SS     hold         12.5          0.0        0
+    after    FF     hold         10.0          0.0        0
+
+Commit c4a3e5c had the ECO rounds route only the nets that they change,
+together with the ``scan_en`` leaf nets that have a pin within 10 um of a
+changed cell, because the DRT-1231 stops of runs 017 and 025 were all at
+SE pins of untouched scan flops. The router stopped anyway, on other
+kinds of pin:
+
+::
+
+    [ERROR DRT-1231] Pin _63338_/CON does not have access point
+    eco: detailed routing attempt 1 stopped on 1 pins without access, and their nets _06766_ are routed again
+    [ERROR DRT-1231] Pin u_correlator.previous\[90\]$_DFF_P_/SI does not have access point
+    eco: detailed routing attempt 2 stopped on 1 pins without access, and their nets net13669 are routed again
+    eco: 48835 nets lose their wires and are routed again from their guides
+    eco: 4242 router violations, 0 antenna nets
+
+The two pins belong to an FAx1 and a scan flop that the ECO did not
+touch, 3.4 um and 1.6 um from new hold buffers (``hold15884`` and
+``hold15903``). Run 025's two stops were at 4.6 and 5.3 um from new hold
+buffers, so all four lie within 5.3 um of a new cell. Opening every net
+of the cells within 3 um of the 256 changed cells would open 24,965 of
+the 48,835 nets (a count on ``eco_shift.odb``), so that rule saves little
+against routing every net.
+
+The fallback attempt then routed every net from its guides and stopped
+improving at 4,242 violations: 2,145 shorts, 1,135 end-of-line keep-outs
+and 451 metal spacings, 1,151 of them on M2 and 1,581 on M3, and 1,957
+naming a ``scan_en`` leaf net. Run 025's first round gave new guides only
+to the nets of its changed cells and ended at 0. Here the 446 ``scan_en``
+leaf nets, with up to 16 loads each, also got new guides from a global
+route of the rerouted nets alone, since a session that starts from the
+routed database holds no other global routes, so their guides ignore
+the other nets' congestion. That is the likely cause of the violations.
+It was not tested.
+
+The stage then failed with ``invalid command name "ort_file"`` at the
+end of the script. ``eco.tcl`` had been edited at 18:50, while this
+session was reading it (commit 1df338d), and OpenROAD reads a script
+command by command, so the lines after the router loop were read at
+shifted offsets. That edit is what ended the stage. Commit c4dc931 takes
+the ECO script back to run 025's, so the top must be run again from its
+ECO stage, about 3 hours to the top's sign-off at run 025's pace.
+
+Layout picture
+==============
+
+The routed top before the ECO (``route.odb``), drawn by the flow's
+picture script: partitions, SRAM corner and band.
+
+.. image:: 026_top_route.png
+
+Not run
+=======
+
+The top's ECO rounds did not end, so the slew stage, fill and GDS, the
+top's sign-off, flat timing, the clock tree, Gray bus and SLVT checks,
+the top's floorplan and scan shift checks, the pin order check and
+``make handoff`` did not run on this layout. The IR drop with the new
+feed points (28 VSS points) is therefore not measured. The partition's
+floorplan, scan shift, four-state and loop count checks passed.

@@ -22,7 +22,7 @@ a clean checkout with an empty build folder.
 |---|---|---|---|---|
 | 1.0 | commit aed1b56 | runs/023_release.rst (added in commit 08546d8) | SIGNOFF PASS `brx_lane` 28 checks, `gloxinia_brx` 30 checks, also under `--release` | released; `git checkout aed1b56` and `make signoff` rebuild it |
 | 1.1 | commit 436b8ad (run 025) | runs/025_release.rst (run 025), runs/024_spares.rst (first pass) | run 025: SIGNOFF PASS `brx_lane` 28 checks and `gloxinia_brx` 30 checks, with the spares | not made: the own clock tree check fails (`core_clk` flat skew 163.0 ps at SS against 100), and the run took 6 h 53 min to the top's sign-off |
-| 1.2 (repairs) | not made | runs/026_repaired_layout.rst | run 026: SIGNOFF PASS `brx_lane` 28 checks, also under `--release`; `gloxinia_brx` not yet signed off | open: the top's ECO rounds and sign-off had not ended |
+| 1.2 (repairs) | not made | runs/026_repaired_layout.rst (run 026) | run 026: SIGNOFF PASS `brx_lane` 28 checks, also under `--release`; `gloxinia_brx` not signed off | open: run 026's top stopped in its first ECO round; the top must be run again from its ECO stage |
 
 ### Repaired layout (run 026)
 
@@ -49,26 +49,29 @@ After release 1.1's run the block was laid out again for three repairs
   the SDC that holds `scan_en` at 1 in shift fails on 2,199 endpoints
   (the old script passed it).
 
-Two flow changes came with the run. The ECO rounds route only the nets
-that they change, with the `scan_en` leaf nets near them, and fall back
-to routing every net from its guides only when the router keeps
-stopping (commit c4a3e5c). The ECO's clock step may delay the earlier
-branches when the latest sink already stands past its 570 ps cap
-(commit aaf1690).
-
 Run 026 rebuilt both levels from an empty build folder on a new machine
-at 14 threads (runs/026_repaired_layout.rst): the partition with the
-inputs of this commit (no input of its stages changed this session), the
-top with the RTL and flow of commit c4a3e5c, whose first ECO round's code
-path equals this commit's. The partition gives SIGNOFF PASS (28 checks,
-record 19 of 19, also under `--release`), with figures equal to run 025's
-(setup +7.7 ps at SS, hold +11.0 ps in shift at FF, 3,599.5 um2 of
-cells), and its floorplan, scan shift, four-state and loop count checks
-pass. The top reached global route with 0 overflow and setup +0.1 ps,
-hold +9.7 ps after repair, detailed routing with 2 violations, and the
-first ECO round (8 clock stages, 243 func cells, 5 shift cells), whose
-incremental reroute stopped twice on DRT-1231 and then routed every net
-from its guides. The top's last ECO round, slew stage, sign-off and the own checks on it had not run when this was written.
+at 14 threads (runs/026_repaired_layout.rst). The partition, whose stage
+inputs no commit of this work changed, gives SIGNOFF PASS (28 checks,
+record 19 of 19, also under `--release`) with run 025's figures (setup
++7.7 ps at SS, hold +11.0 ps in shift at FF, 3,599.5 um2 of cells), and
+its floorplan, scan shift, four-state and loop count checks pass. The
+top, with the repairs, reached global route with 0 overflow (setup
++0.1 ps, hold +9.7 ps after repair), detailed routing with 2 violations
+(64 minutes), and its first ECO round's repairs (8 clock stages, the
+spread estimated at 83.9 ps; func setup +5.2 ps, hold +10.0 ps). Its
+band has 114 rows (die 76,479 um2), one more than run 025's.
+
+That round ran ECO routing that reroutes only the changed nets and the
+`scan_en` leaf nets near them (commit c4a3e5c). The router stopped twice
+on DRT-1231 at untouched pins 3.4 and 1.6 um from new hold buffers, and
+its fallback reroute of every net ended at 4,242 violations, likely
+because the leaf nets' new guides ignore the other nets' congestion. An
+edit of the ECO script while the run read it then ended the stage.
+Commit c4dc931 takes the ECO routing back to run 025's. So the top of
+run 026 is not signed off, and the IR drop with the new feed points, flat
+timing and the top's own checks are not measured. The ECO clock step's
+change (commit aaf1690) stays; in run 026 the latest sink stood under
+the cap, so it did not come into play.
 
 ### Release 1.1: spare cells
 
@@ -299,11 +302,12 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | SLVT share | at most 32% | 5.0% partition; 3.3% top, 4.5% flat | 020, 022, `make slvt-share` | met |
 | Mutants | 26 of 30, 14 of 20 | top's draw 30 of 30, 17 of 20 (bench of a363702); partition's draw 29 of 30, 19 of 20 with seven bench runs (28 and 17 with `workload` alone, up to run 023) | bench of a363702; partition bench of 9c8bf2b and c79b25e | met |
 | Line and branch coverage | 90% | 99.52% and 98.04% | bench of a363702 | met, in CI |
-| Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 1.88% VDD, 1.64% VSS at sign-off, an estimate on the SRAMs' stated power (7.32% in run 013 before the SRAM straps) | 014, 022 | met |
+| Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 1.88% VDD, 1.64% VSS at sign-off, an estimate on the SRAMs' stated power (7.32% in run 013 before the SRAM straps) | 014, 022 | met; run 026's feed points (28 VSS points, none over the notch) not yet measured |
 | Release 1.0 from a clean checkout | SIGNOFF PASS at both levels, own checks, views | SIGNOFF PASS `brx_lane` (28 checks) and `gloxinia_brx` (30 checks), also under `--release`; every own check passes; `make handoff` built | 023 (commit aed1b56) | met |
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` | met, in CI |
 | Spare cells | islands at both levels, every cell within 20 um, about 1% of cells | 9 islands, 189 cells (0.76%), worst reach 18.09 um in the partition; 19 islands, 399 cells (0.97%), 18.98 um at the top, 200 fence buffers out of reach | 024 (placed databases, floorplan check), 025 (sign-off) | met; both levels signed off with them in run 025 |
 | Release 1.1 in one session | one `make signoff` of one commit, at most 6 h, SIGNOFF PASS at both levels | run 025 (commit 436b8ad, one uninterrupted run): SIGNOFF PASS at both levels with the spares, the top's after 6 h 53 min; run 024, the first pass, stopped at the top's tree stage (fixed in 4c5ed25) and the first ECO round's guard (fixed in 8001dab) | 025, 024 | open: over 6 h, and the own clock tree check fails (core_clk skew 163.0 ps) |
+| Repaired layout after the release | both levels signed off again, every own check and flat timing | `brx_lane` SIGNOFF PASS (28 checks, also `--release`) and its own checks; the top reached its first ECO round, whose routing ended at 4,242 router violations and then stopped on a script edited during the run | 026 | open: the top is to be run again from its ECO stage |
 
 What is closed: the specification, interface, integration and review
 documents, the reference model and its cases, the RTL of both levels at
@@ -320,10 +324,22 @@ targets, pin order, cells per unit, loop count, scan shift and four-state
 simulations), each seen to fail on a bad input. The spare cells are
 placed and checked at both levels (run 024's placed databases) and the
 partition is signed off with them (run 024), with the floorplan check's
-spare items seen to fail on the partition without one island (CI).
+spare items seen to fail on the partition without one island (CI). The
+training engine's drop of a descriptor that starts before the release
+marker is in the RTL, the reference model and the testbench, and the
+specification, interface and integration notes state the flag edges,
+the engine's overhead of 16 cycles (`make -C formal chain`) and the
+reset and restart edges; the partition is signed off on that RTL's bench
+(run 026).
 
 What is open (`signoff/pending` holds no row):
 
+- The repaired layout (run 026) is not signed off at the top. Its top
+  must be run again from the ECO stage (`make top-gds`, which reruns
+  from the first stage whose inputs changed), then signed off with flat
+  timing and the own checks, and `make handoff` made. The top's IR drop
+  with 28 VSS feed points and its `core_clk` skew over all sinks are not
+  measured on it (run 025: 1.89% VSS; 163.0 ps at SS against 100 ps).
 - The tree stage balances the partition branches on placement wires,
   which put `u_lane2`'s pin 92 ps earlier than the routed wires did (run
   017); the ECO's clock session corrects it. A trial that balanced on a
@@ -357,7 +373,10 @@ What is open (`signoff/pending` holds no row):
   router's count.
 - The metal-only ECO that the spares serve has not been tried, and the
   cause of the DRT-1231 stops that make the flow's ECO route every net
-  again is not found (design review S3).
+  again is not found (design review S3). The four stops of runs 025 and
+  026 were all at untouched pins (two SE, one SI, one adder CON) 1.6 to
+  5.3 um from new hold buffers; opening the `scan_en` leaf nets near the
+  changes did not prevent them (run 026).
 - The four-state simulation reads only the outputs, and its elaboration
   defines `SYNTHESIS`, so the RTL's assertions are not in it; they run in
   the Verilator bench (design review case 26).
