@@ -423,8 +423,13 @@ signed off the partition and stopped in the top's first ECO round.
        round's incremental route stopped twice on DRT-1231 at SE pins of
        untouched scan flops 4.6 and 5.3 um from new hold buffers, and
        its third attempt ended with 51 violations in the router's report
-       that the sign-off routing and drc checks do not find. The cause is
-       not found; the metal-only ECO is not yet run
+       that the sign-off routing and drc checks do not find. In run 026
+       an incremental first round that also opened the ``scan_en`` leaf
+       nets near the changes stopped on DRT-1231 at an adder's CON pin and
+       a scan flop's SI pin, 3.4 and 1.6 um from new hold buffers, and its
+       reroute of every net then ended at 4,242 violations, so the first
+       round's full reroute from the route stage's guides stays. The cause
+       is not found; the metal-only ECO is not yet run
    * - S4
      - In the 30.24 um band, a cell at the edge midway between islands
        40 um apart is 25.1 um away. The corner region has about

@@ -82,6 +82,30 @@ more than in run 025 (``before_release``), and the gate-level check two
 items more. The databases of run 025 were on another machine, so the
 files were not compared.
 
+Constraint check
+================
+
+``flow/scripts/checks.tcl`` now fails on every unconstrained endpoint in
+both modes. Run by hand on this run's partition placement
+(``place.odb``), it reported 0 unconstrained endpoints in func and in
+shift and passed. It was then run on a copy of the partition's SDC that
+adds ``set_case_analysis 1 [get_ports scan_en]`` in shift mode, as the
+shift constraints did before commit aa722e0:
+
+::
+
+    checks: 2199 unconstrained endpoints in shift mode
+    checks: unconstrained {scan_out[0]} {scan_out[1]} {entry_data[21]$_SDFF_PP0_/SI} ...
+    checks: FAIL 2199 unconstrained endpoints in shift mode
+
+The script of the previous commit passed the same input and counted the
+endpoints as gated:
+
+::
+
+    checks: 2199 endpoints behind clock gates untimed by OpenSTA in shift mode
+    checks: shift mode clean
+
 Top ``gloxinia_brx`` to the ECO rounds
 ======================================
 
