@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_slew.tcl        Slew ECO on the last ECO round's routed wires
+# eco_slew.tcl        Slew ECO on the routed wires after the ECO rounds
 # ============================================================================
 
 source flow/common/open.tcl
@@ -22,7 +22,8 @@ source flow/gloxinia_brx/backend_settings.tcl
 # an input port has no driver cell to size, and the round's cut skips
 # nets with a port. Its reroute brought that net under the limit.
 #
-# This stage reads those pins on the routed wires in func, with
+# This stage reads those pins on the routed wires in func (the last
+# round's, or the reroute stage's when that round left router violations), with
 # test_mode's case analysis lifted so that the nets that are constant in
 # func are judged too (on run 021's last round, the shift SDC listed the
 # same two pins), and mends each net at its cause:
@@ -44,16 +45,16 @@ set step      $::env(ECO_STEP)
 set cell_file $build_dir/eco_slew_cells.txt
 
 if {$step eq "edit"} {
-  read_db $build_dir/eco_last.odb
+  read_db $build_dir/eco_reroute.odb
   set block [ord::get_db_block]
   foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco_last.spef
+    read_spef -corner $corner $build_dir/eco_reroute.spef
   }
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco_last.spef
+    read_spef -corner $corner $build_dir/eco_reroute.spef
   }
   sta::set_analysis_type_cmd on_chip_variation
   unset_case_analysis [get_ports test_mode]
@@ -346,7 +347,7 @@ if {$step eq "edit"} {
   check_placement -verbose
 
   set handle [open $build_dir/eco_slew.rpt w]
-  puts $handle "pins over the slew or capacitance limit, extracted wires of eco_last.odb, test_mode free: $pins_over"
+  puts $handle "pins over the slew or capacitance limit, extracted wires of eco_reroute.odb, test_mode free: $pins_over"
   puts $handle "nets: [dict size $nets], buffers added: [llength $added]"
   foreach line $lines {
     puts $handle $line
@@ -397,7 +398,7 @@ foreach name $names {
 }
 
 if {![dict size $reroute]} {
-  puts "eco_slew: no net changed, the database is the last round's"
+  puts "eco_slew: no net changed, the database is the reroute stage's"
   write_db $build_dir/eco_slew.odb
   exit
 }

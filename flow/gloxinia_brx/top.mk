@@ -77,7 +77,7 @@ TOP_OPENROAD := openroad -no_init -exit
 TOP_YOSYS    := yosys -c
 
 .PHONY: top-lane-placeholder top-synth top-scan top-floorplan top-pdn top-place top-early top-image
-.PHONY: top-cts top-grt top-grt-repair top-route top-eco top-eco-last top-eco-slew top-final top-gds top-final-image \
+.PHONY: top-cts top-grt top-grt-repair top-route top-eco top-eco-last top-eco-reroute top-eco-slew top-final top-gds top-final-image \
         top-spare-image
 
 # ----------------------------------------------------------------------------
@@ -193,14 +193,26 @@ top-eco-last: top-eco
 	@grep '^eco' $(TOP_BUILD)/eco_last.log
 	@cat $(TOP_BUILD)/eco_last_func.rpt $(TOP_BUILD)/eco_last_shift.rpt
 
+# A last round whose router report holds any violation is routed again
+# from its guides, every net, as the first round is (run 027: 1,605
+# violations left by the last round's reroute of the nets that it
+# changed). A clean last round passes its database on unchanged.
+top-eco-reroute: top-eco-last
+	$(call top_stage,eco_reroute,$(TOP_BUILD)/eco_last.odb $(TOP_BUILD)/eco_last_drc.rpt \
+	  $(TOP_FLOW)/eco_reroute.tcl $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
+	  $(TOP_OPENROAD) $(TOP_FLOW)/eco_reroute.tcl)
+	@grep '^eco_reroute' $(TOP_BUILD)/eco_reroute.log
+	@cat $(TOP_BUILD)/eco_reroute.rpt
+
 # The last round's repairs are judged before its reroute, which can leave
 # a changed net over the slew limit (run 021: two pins, at 510 and 363 ps).
-# This stage reads slew on the last round's extracted wires and cuts each
-# net still over halfway along its route, or buffers it at its input port.
-top-eco-slew: top-eco-last
-	$(call top_stage,eco_slew,$(TOP_BUILD)/eco_last.odb $(TOP_FLOW)/eco_extract.tcl \
+# This stage reads slew on the extracted wires after the ECO rounds and
+# cuts each net still over halfway along its route, or buffers it at its
+# input port.
+top-eco-slew: top-eco-reroute
+	$(call top_stage,eco_slew,$(TOP_BUILD)/eco_reroute.odb $(TOP_FLOW)/eco_extract.tcl \
 	  $(TOP_FLOW)/eco_slew.tcl $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
-	  sh -c 'ECO_EXTRACT=eco_last $(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl \
+	  sh -c 'ECO_EXTRACT=eco_reroute $(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl \
 	    && ECO_STEP=edit $(TOP_OPENROAD) $(TOP_FLOW)/eco_slew.tcl \
 	    && ECO_STEP=route $(TOP_OPENROAD) $(TOP_FLOW)/eco_slew.tcl')
 	@grep '^eco_slew' $(TOP_BUILD)/eco_slew.log
