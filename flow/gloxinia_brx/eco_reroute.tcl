@@ -8,23 +8,24 @@ source flow/gloxinia_brx/settings.tcl
 source flow/gloxinia_brx/backend_settings.tcl
 
 # The last ECO round routes only the nets that it changes, on the first
-# round's wires. In run 027 it changed 146 nets (30 of them from buffers
-# that its slew repair put on long partition nets) and its router ended at
-# 1,605 violations, unchanged over its last five iterations: 1,587 of them
-# name a rerouted net, and the worst lie where those nets run up the gap
-# west of u_lane2 and u_lane3 on tracks that the untouched nets hold (one
-# two-pin net shorts another on one M3 track over 90 um). A global route of
-# the changed nets with every other net's guides loaded gave them the same
-# guides, since the global router sees no overflow there, so new guides do
-# not mend it. The first round's router, which routes every net again from
-# its guides, ended at 0 in runs 025 and 027.
+# round's wires. In run 027 it rerouted the 146 nets of the 80 cells that
+# it added or resized, and its router ended at 1,605 violations, unchanged
+# over its last five iterations: 1,587 of them name a rerouted net, and the
+# worst lie in the gap west of u_lane2 and u_lane3 (one new two-pin net
+# shorts another at 22 points along one M3 track, from y = 87.7 to
+# 171.5 um). A probe that loaded every net's guides into the global router
+# and routed six of the worst nets again gave them guides of the same
+# extent and layers, since the global router sees no overflow there, so
+# new guides would not mend it. The first round's router, which routes
+# every net again from its guides, ended at 0 in runs 025 and 027.
 #
 # So when the last round's router report holds any violation, every net
 # loses its wires and keeps its guides, and the router routes the whole
 # top again, as in the first round. A last round with a clean report
 # passes its database on unchanged. The repairs are not run again after
-# this reroute: its timing is read by the sign-off run, and the slew stage
-# that follows mends slew on its extracted wires.
+# this reroute: the slew stage that follows mends slew on its extracted
+# wires, and the threshold swap stage after it mends setup (run 027: the
+# reroute took setup at SS from +6.0 to -0.5 ps).
 set build_dir $::env(BUILD_DIR)
 set report    $build_dir/eco_last_drc.rpt
 set eco_route_end_iteration 8

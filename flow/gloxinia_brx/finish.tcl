@@ -7,7 +7,7 @@ source flow/gloxinia_brx/settings.tcl
 source flow/gloxinia_brx/backend_settings.tcl
 
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/eco_slew.odb
+read_db $build_dir/eco_vt.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -77,7 +77,7 @@ TOP_OPENROAD := openroad -no_init -exit
 TOP_YOSYS    := yosys -c
 
 .PHONY: top-lane-placeholder top-synth top-scan top-floorplan top-pdn top-place top-early top-image
-.PHONY: top-cts top-grt top-grt-repair top-route top-eco top-eco-last top-eco-reroute top-eco-slew top-final top-gds top-final-image \
+.PHONY: top-cts top-grt top-grt-repair top-route top-eco top-eco-last top-eco-reroute top-eco-slew top-eco-vt top-final top-gds top-final-image \
         top-spare-image
 
 # ----------------------------------------------------------------------------
@@ -218,8 +218,21 @@ top-eco-slew: top-eco-reroute
 	@grep '^eco_slew' $(TOP_BUILD)/eco_slew.log
 	@cat $(TOP_BUILD)/eco_slew.rpt
 
-top-final: top-eco-slew
-	$(call top_stage,final,$(TOP_BUILD)/eco_slew.odb $(TOP_FLOW)/finish.tcl $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
+# Setup missed on the routed wires after the ECO rounds is mended by
+# swapping the failing paths' cells to SLVT, which changes no wire (run
+# 027: -1.3 ps at SS after the reroute stage). Shift timing is checked on
+# the swapped database.
+top-eco-vt: top-eco-slew
+	$(call top_stage,eco_vt,$(TOP_BUILD)/eco_slew.odb $(TOP_FLOW)/eco_extract.tcl \
+	  $(TOP_FLOW)/eco_vt.tcl $(TOP_SHIFT_SDC) $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
+	  sh -c 'ECO_EXTRACT=eco_slew $(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl \
+	    && ECO_VT_STEP=swap $(TOP_OPENROAD) $(TOP_FLOW)/eco_vt.tcl \
+	    && ECO_VT_STEP=check SDC=$(TOP_SHIFT_SDC) $(TOP_OPENROAD) $(TOP_FLOW)/eco_vt.tcl')
+	@grep '^eco_vt' $(TOP_BUILD)/eco_vt.log
+	@cat $(TOP_BUILD)/eco_vt.rpt
+
+top-final: top-eco-vt
+	$(call top_stage,final,$(TOP_BUILD)/eco_vt.odb $(TOP_FLOW)/finish.tcl $(TOP_BACKEND) $(TOP_VIEW_FILES),,\
 	  $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl)
 	@cat $(TOP_BUILD)/final.rpt
 
