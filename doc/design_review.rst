@@ -428,8 +428,14 @@ signed off the partition and stopped in the top's first ECO round.
        nets near the changes stopped on DRT-1231 at an adder's CON pin and
        a scan flop's SI pin, 3.4 and 1.6 um from new hold buffers, and its
        reroute of every net then ended at 4,242 violations, so the first
-       round's full reroute from the route stage's guides stays. The cause
-       is not found; the metal-only ECO is not yet run
+       round's full reroute from the route stage's guides stays. In run
+       027 the last round's incremental route stopped on DRT-1231 at
+       ``mk_seq[53]``'s SE pin and again at ``_63338_/CON``, the pin of run
+       026's first stop, so that stop repeats on the same placement; its
+       third attempt ended at 1,605 violations on the nets that it
+       rerouted, and a reroute stage now routes every net again from its
+       guides after a last round that leaves any (0 violations). The
+       cause is not found; the metal-only ECO is not yet run
    * - S4
      - In the 30.24 um band, a cell at the edge midway between islands
        40 um apart is 25.1 um away. The corner region has about

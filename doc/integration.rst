@@ -773,7 +773,9 @@ released database works as follows.
   incremental global routing and detailed routing. The flow's own first
   ECO round routes every net again, because incremental routes stopped on
   DRT-1231 at pins of untouched cells near changed ones in runs 017, 018,
-  021, 025 and 026, and that cause is still to be found.
+  021, 025, 026 and 027, and that cause is still to be found. Its last
+  round routes only the nets that it changed, and every net again when
+  that leaves router violations (run 027: 1,605, then 0).
 - No cell may be added, removed, resized, moved or flipped, fill and taps
   included, and the die, rows and pins stay as they are. The sign-off
   command's ``frozen`` check with ``keep = ["base_layers"]`` against the
@@ -825,6 +827,7 @@ Level               Share    Measured at SS                     Run    Basis
 ``gloxinia_brx``    2.5%     1.93% (worst rail)                 018    estimate
 ``gloxinia_brx``    2.5%     1.88% VDD, 1.64% VSS               021    estimate
 ``gloxinia_brx``    2.5%     1.88% VDD, 1.64% VSS               022    estimate
+``gloxinia_brx``    2.5%     1.81% VDD, 1.63% VSS               027    estimate
 ==================  =======  =================================  =====  ===========
 
 The top's figure is an estimate. The SRAMs have a typical-only model, and
@@ -836,7 +839,9 @@ the grid of run 014: denser M8 and M9 straps, M5 to M7 straps of the
 SRAMs' own and the feed points above, with the SRAM loads that sign-off
 assumes. The fourth row is the sign-off command's figure on run 018's
 routed top with that grid, and the fifth and sixth its figures on runs
-021 and 022 (the signed-off top), which rest on the same SRAM loads. The
+021 and 022 (release 1.0's top), which rest on the same SRAM loads. The
+seventh is its figure on run 027's top (the repaired layout), fed at the
+28 points a rail of section 7.1. The
 top's sign-off puts the block's power at 98.0 mW at SS (run 013), which
 rests on the same SRAM figures and partition abstracts and is an estimate
 as well.
@@ -863,6 +868,18 @@ those built from runs 020 and 022, but for the dates in the SPEF and GDS
 headers. Release 1.0 is built from commit aed1b56 and recorded in commit
 08546d8; releases are named by commit, since tags do not reach the landed
 repository.
+
+The repaired layout (the release marker rule of the specification,
+section 6.1, in the RTL; the feed points of section 7.1) is run 026's
+partition and run 027's top. ``brx_lane`` gives SIGNOFF PASS (28
+checks, also under ``--release``) and ``gloxinia_brx`` SIGNOFF PASS (29
+checks, in a run with ``--record`` that wrote its figures), with setup
++4.9 ps at SS and hold +8.5 ps at FF. Flat timing on those sign-off
+outputs passes in both modes (func setup +3.3 ps at SS, hold +8.5 ps at
+FF), as do ``core_clk`` skew and insertion (84.1 ps and 538.9 ps at SS),
+the Gray buses and every other own check. It is not a release: run 027
+was started three times in one build folder, with two flow stages added
+between the starts.
 
 The figures that rest on the SRAMs' typical-only model or on the
 partition abstracts are estimates: timing through the SRAMs at SS and FF,

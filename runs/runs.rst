@@ -45,6 +45,7 @@ Run  Level and change            Stage         WNS       TNS       Hold       Ov
 025  top, release 1.1            sign-off      +6.6      0         +10.0      0             0             6,679.0       46,291      52.5
 026  brx_lane, repaired layout   sign-off      +7.7      0         +11.0      0             0             3,599.5       27,680      57.3
 026  top, repaired layout        route, ECO    -39.7     -0.34     +4.6       0             2             6,641.0       45,740      51.9
+027  top, repaired layout        sign-off      +4.9      0         +8.5       0             0             6,665.0       46,028      52.1
 ===  ==========================  ============  ========  ========  =========  ============  ============  ============  ==========  =====
 
 Slacks are with ideal clocks at placement, and the top's WNS is on
@@ -73,7 +74,7 @@ are the clock tree stage's, since its global route stage had not ended when its
 record was written. Run 020's figures are the sign-off command's, with
 hold in shift mode at FF. Run 021's figures are the sign-off command's
 after its slew stage (hold at FF), with cells from the fill stage's
-report; it is open only on one pin over the slew limit at SS. Run 022 takes run 021's last ECO round through the changed slew stage, and its figures are the sign-off command's (hold at FF), with cells from the fill stage's report. Run 023 is release 1.0, one ``make signoff`` from a clean checkout that rebuilt both levels in a build folder of its own; its figures are the sign-off command's (partition hold in shift mode at FF, top hold at FF), and its databases equal those of runs 020 and 022. Run 024 adds spare cells at both levels: the partition's figures are the sign-off command's (hold in shift mode at FF), the top's are the global route stage's report after its repair, with the detailed router's 5 violations; its first ECO round stopped on the flow's own setup guard. Run 025 is release 1.1's run, one ``make signoff`` of commit 436b8ad from a clean checkout; its partition is byte for byte run 024's, and its top figures are the sign-off command's (hold at FF), with cells from the final stage's report; the last ECO round's router reported 51 violations that the sign-off routing and drc checks do not find (DRC count 0 is the sign-off command's). Run 026 lays the block out again after three repairs; its partition figures are the sign-off command's (hold in shift mode at FF), and its top figures are the extracted routed database's at the start of the first ECO round (``eco_before.rpt``), with the detailed router's 2 violations. Run 009 stopped in global routing. Run 010
+report; it is open only on one pin over the slew limit at SS. Run 022 takes run 021's last ECO round through the changed slew stage, and its figures are the sign-off command's (hold at FF), with cells from the fill stage's report. Run 023 is release 1.0, one ``make signoff`` from a clean checkout that rebuilt both levels in a build folder of its own; its figures are the sign-off command's (partition hold in shift mode at FF, top hold at FF), and its databases equal those of runs 020 and 022. Run 024 adds spare cells at both levels: the partition's figures are the sign-off command's (hold in shift mode at FF), the top's are the global route stage's report after its repair, with the detailed router's 5 violations; its first ECO round stopped on the flow's own setup guard. Run 025 is release 1.1's run, one ``make signoff`` of commit 436b8ad from a clean checkout; its partition is byte for byte run 024's, and its top figures are the sign-off command's (hold at FF), with cells from the final stage's report; the last ECO round's router reported 51 violations that the sign-off routing and drc checks do not find (DRC count 0 is the sign-off command's). Run 026 lays the block out again after three repairs; its partition figures are the sign-off command's (hold in shift mode at FF), and its top figures are the extracted routed database's at the start of the first ECO round (``eco_before.rpt``), with the detailed router's 2 violations. Run 027 takes run 026's routed top through the ECO rounds, the reroute and threshold swap stages added in that run, fill and GDS; its figures are the sign-off command's (hold at FF), with cells and utilization from the final stage's report. Run 009 stopped in global routing. Run 010
 closed global routing and stopped 20% into the first detailed routing
 iteration on SRAM pin access (DRT-0255), so it has no violation count. Run
 011 was stopped in the second detailed routing iteration, and its count is

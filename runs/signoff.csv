@@ -22,16 +22,16 @@ gloxinia_brx,bench_marker_latency_cycles,788
 gloxinia_brx,bench_simulated_cycles,13390
 gloxinia_brx,bench_skew_write_to_c0_ps,1
 gloxinia_brx,bench_words_per_625_cycles,486
-gloxinia_brx,cell_area_um2,6653.13
-gloxinia_brx,core_area_um2,75147.2
-gloxinia_brx,die_area_um2,76337.9
+gloxinia_brx,cell_area_um2,6665
+gloxinia_brx,core_area_um2,75287.1
+gloxinia_brx,die_area_um2,76479
 gloxinia_brx,excepted_endpoints,92
 gloxinia_brx,exceptions,14
-gloxinia_brx,hold_slack_ns,0.009927
+gloxinia_brx,hold_slack_ns,0.008483
 gloxinia_brx,max_delays_ns,0.7
 gloxinia_brx,period_ns,1
-gloxinia_brx,power_mw,98.5125
-gloxinia_brx,setup_slack_ns,0.007283
-gloxinia_brx,synth_cells,37629
-gloxinia_brx,timed_endpoints,36841
-gloxinia_brx,wire_length_um,534096
+gloxinia_brx,power_mw,98.4668
+gloxinia_brx,setup_slack_ns,0.004919
+gloxinia_brx,synth_cells,37644
+gloxinia_brx,timed_endpoints,36904
+gloxinia_brx,wire_length_um,518307

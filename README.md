@@ -22,9 +22,9 @@ a clean checkout with an empty build folder.
 |---|---|---|---|---|
 | 1.0 | commit aed1b56 | runs/023_release.rst (added in commit 08546d8) | SIGNOFF PASS `brx_lane` 28 checks, `gloxinia_brx` 30 checks, also under `--release` | released; `git checkout aed1b56` and `make signoff` rebuild it |
 | 1.1 | commit 436b8ad (run 025) | runs/025_release.rst (run 025), runs/024_spares.rst (first pass) | run 025: SIGNOFF PASS `brx_lane` 28 checks and `gloxinia_brx` 30 checks, with the spares | not made: the own clock tree check fails (`core_clk` flat skew 163.0 ps at SS against 100), and the run took 6 h 53 min to the top's sign-off |
-| 1.2 (repairs) | not made | runs/026_repaired_layout.rst (run 026) | run 026: SIGNOFF PASS `brx_lane` 28 checks, also under `--release`; `gloxinia_brx` not signed off | open: run 026's top stopped in its first ECO round; the top must be run again from its ECO stage |
+| 1.2 (repairs) | not made; layout of runs 026 (partition) and 027 (top), flow of commit 531065b | runs/026_repaired_layout.rst (run 026), runs/027_repaired_top.rst (run 027) | run 026: SIGNOFF PASS `brx_lane` 28 checks, also under `--release`; run 027: SIGNOFF PASS `gloxinia_brx` 29 checks under `--record` (figures written to `runs/signoff.csv`; the plain run before it failed only the record check, on a wire length 3.0% under release 1.0's); flat timing and every own check pass | signed off, not a release: run 027 was started three times in one build folder with two stages added; `make handoff` built the views |
 
-### Repaired layout (run 026)
+### Repaired layout (runs 026 and 027)
 
 After release 1.1's run the block was laid out again for three repairs
 (runs/026_repaired_layout.rst):
@@ -72,6 +72,30 @@ run 026 is not signed off, and the IR drop with the new feed points, flat
 timing and the top's own checks are not measured. The ECO clock step's
 change (commit aaf1690) stays; in run 026 the latest sink stood under
 the cap, so it did not come into play.
+
+Run 027 (runs/027_repaired_top.rst) took run 026's routed top, in the
+same build folder, through the ECO rounds of commit c954498 to sign-off.
+The first round routed every net again from its guides and ended at 0
+router violations. The last round's reroute of its 146 changed nets
+stopped twice on DRT-1231 and then ended at 1,605 violations, most of
+them on the rerouted nets in the gap west of `u_lane2` and `u_lane3`. A
+reroute stage (commit f72147f) now routes every net again from its
+guides when the last round leaves any violation: 0 violations here.
+That reroute took setup at SS from +6.0 to -0.5 ps, and the sign-off
+command's slack check failed on two clock gate enables by that figure;
+a threshold swap stage (commit 531065b) then swapped the cells of the
+paths under 5 ps to SLVT, which changes no wire (41 cells). The top's
+sign-off on that layout passed every check but the record check, whose
+wire length was 3.0% under release 1.0's (518,307 against 534,096 um);
+`signoff run --record` then gave SIGNOFF PASS (29 checks) and wrote the
+figures to `runs/signoff.csv`: setup +4.9 ps at SS, hold +8.5 ps at FF,
+worst slew 317.5 ps, IR drop 1.81% VDD and 1.63% VSS with 28 feed
+points a rail, 6,665.0 um2 of cells, die 76,479 um2, 98.47 mW. Flat timing with all four
+placements passes (func setup +3.3 ps at SS, hold +8.5 ps at FF; shift setup +226.9 ps at SS, hold +8.5 ps at FF),
+`core_clk` spreads over 84.1 ps at SS and 74.6 ps at FF over all sinks
+(limit 100 ps; run 025: 163.0 ps), and every own check passes; `make
+handoff` built the views. The run was stopped and resumed twice to add the
+two stages, so it makes no release.
 
 ### Release 1.1: spare cells
 
@@ -288,26 +312,26 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Partition timing, sign-off | setup and hold met | +7.5 ps setup, +14.4 ps hold (func), +14.0 ps (shift) | 020 | met |
 | Top setup at placement, SS | core -50 ps, lane -64 ps | +1.8 ps, +61.0 ps | 014 | met |
 | Top timing after the clock tree | setup and hold met | +0.4 ps setup, +7.4 ps hold at FF; run 019: +0.1 ps, +8.9 ps | 021, 019 | met |
-| Top timing, sign-off | setup and hold met | +7.3 ps setup at SS, +9.9 ps hold at FF, shift met (run 018: -1.7 ps) | 022 (ECO of 1a63222, slew stage of 2969418) | met (sign-off slack check) |
-| Top slew, sign-off | 320 ps | 0 pins over, worst 311.1 ps at SS (run 021: 1 pin, 331.4 ps; run 018: 9 pins, 528.5 ps) | 022 (2969418) | met (sign-off electrical check) |
+| Top timing, sign-off | setup and hold met | run 027: +4.9 ps setup at SS, +8.5 ps hold at FF, shift met (-0.5 ps at SS before the threshold swap); release 1.0: +7.3 ps, +9.9 ps | 027 (flow of 531065b), 022 | met (sign-off slack check) |
+| Top slew, sign-off | 320 ps | 0 pins over, worst 317.5 ps at SS (run 027); release 1.0: 311.1 ps (run 021: 1 pin, 331.4 ps; run 018: 9 pins, 528.5 ps) | 027, 022 (2969418) | met (sign-off electrical check) |
 | Top timing at global route | - | -0.2 ps setup (1 end), +10.0 ps hold at FF after both repairs (-116.6 ps, 457 ends, before them); run 017: +0.2 ps, +10.0 ps | 021, 017 | closed by the ECO |
-| Top routing | routed, no violation | 0 overflow; 25 router violations after detailed routing (run 021), 0 after the ECO's last round and the slew stage | 021, 022 | met (sign-off routing check) |
+| Top routing | routed, no violation | 0 overflow; 25 router violations after detailed routing (run 021), 0 after the ECO's last round and the slew stage; run 027: 2 after detailed routing, 1,605 after the last ECO round, 0 after the reroute stage and the slew stage | 021, 022, 027 | met (sign-off routing and drc checks) |
 | lane_rclk skew and insertion from the pin | 80 ps, 350 ps | 28.0 ps and 253.7 ps (flow report on extracted wires), 21.8 ps and 244.3 ps (sign-off outputs of run 007) | 014, 007 | met in the partition |
-| core_clk skew and insertion | 100 ps, 600 ps | flat over all sinks on the sign-off outputs: 71.5 ps and 526.0 ps at SS, 65.6 ps and 340.7 ps at FF (release 1.0); run 025 with the spares: 163.0 ps and 576.0 ps at SS, 141.4 ps and 390.1 ps at FF | 022, 025, `make clock-tree` | met in release 1.0; missed in run 025 (skew) |
+| core_clk skew and insertion | 100 ps, 600 ps | flat over all sinks on the sign-off outputs: run 027: 84.1 ps and 538.9 ps at SS, 74.6 ps and 350.8 ps at FF; release 1.0: 71.5 ps and 526.0 ps at SS, 65.6 ps and 340.7 ps at FF; run 025 with the spares: 163.0 ps and 576.0 ps at SS, 141.4 ps and 390.1 ps at FF | 027, 022, 025, `make clock-tree` | met in release 1.0 and run 027; missed in run 025 (skew) |
 | Gray pointer delay and bit skew | 700 ps, 150 ps | 232.6 ps (read pointer), 42.9 ps (write pointer), SS, in all four places flat | 022, `make gray-bus` | met |
-| Flat timing, both modes, SS and FF | met | run 022's top with run 020's partition: setup +7.3 ps at SS, hold +9.1 ps at FF (func); shift setup +307.8 ps, hold +9.1 ps (run 018's top: setup -123.7 ps, hold -1.1 ps) | 022 and 020, `make flat-timing` | met |
+| Flat timing, both modes, SS and FF | met | run 027's top with run 026's partition: setup +3.3 ps at SS, hold +8.5 ps at FF (func); shift setup +226.9 ps at SS, hold +8.5 ps at FF; run 022's top with run 020's partition: +7.3 ps, +9.1 ps (func), shift +307.8 ps, +9.1 ps | 027 and 026, 022 and 020, `make flat-timing` | met |
 | Channels | at most 12 um | 11.976 and 11.844 um | floorplan of commit ce742d2 | met |
-| Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (020), 76,338 um2 (022) | 020, 022 | met (sign-off goals check) |
-| Utilization | 58% partition, 52% top | 56.8% routed (020); top 52.5% routed with the band at 112 rows (022, as 021; 51.1% in run 018) | 020, 022 | met |
-| SLVT share | at most 32% | 5.0% partition; 3.3% top, 4.5% flat | 020, 022, `make slvt-share` | met |
+| Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (020, 026), 76,338 um2 (022), 76,479 um2 (027) | 020, 022, 026, 027 | met (sign-off goals check) |
+| Utilization | 58% partition, 52% top | 56.8% routed (020), 57.3% (026); top 52.5% routed with the band at 112 rows (022, as 021; 51.1% in run 018), 52.1% with 114 rows (027) | 020, 022, 026, 027 | met |
+| SLVT share | at most 32% | 5.0% partition; 3.3% top, 4.5% flat (022); 3.2% top after the threshold swap, 4.5% flat (027) | 020, 022, 027, `make slvt-share` | met |
 | Mutants | 26 of 30, 14 of 20 | top's draw 30 of 30, 17 of 20 (bench of a363702); partition's draw 29 of 30, 19 of 20 with seven bench runs (28 and 17 with `workload` alone, up to run 023) | bench of a363702; partition bench of 9c8bf2b and c79b25e | met |
 | Line and branch coverage | 90% | 99.52% and 98.04% | bench of a363702 | met, in CI |
-| Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 1.88% VDD, 1.64% VSS at sign-off, an estimate on the SRAMs' stated power (7.32% in run 013 before the SRAM straps) | 014, 022 | met; run 026's feed points (28 VSS points, none over the notch) not yet measured |
+| Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 1.81% VDD, 1.63% VSS at run 027's sign-off with 28 feed points a rail, none over the notch (run 025: 1.82%, 1.89% with 33 VSS points; release 1.0: 1.88%, 1.64%), an estimate on the SRAMs' stated power | 014, 027, 025, 022 | met |
 | Release 1.0 from a clean checkout | SIGNOFF PASS at both levels, own checks, views | SIGNOFF PASS `brx_lane` (28 checks) and `gloxinia_brx` (30 checks), also under `--release`; every own check passes; `make handoff` built | 023 (commit aed1b56) | met |
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` | met, in CI |
 | Spare cells | islands at both levels, every cell within 20 um, about 1% of cells | 9 islands, 189 cells (0.76%), worst reach 18.09 um in the partition; 19 islands, 399 cells (0.97%), 18.98 um at the top, 200 fence buffers out of reach | 024 (placed databases, floorplan check), 025 (sign-off) | met; both levels signed off with them in run 025 |
 | Release 1.1 in one session | one `make signoff` of one commit, at most 6 h, SIGNOFF PASS at both levels | run 025 (commit 436b8ad, one uninterrupted run): SIGNOFF PASS at both levels with the spares, the top's after 6 h 53 min; run 024, the first pass, stopped at the top's tree stage (fixed in 4c5ed25) and the first ECO round's guard (fixed in 8001dab) | 025, 024 | open: over 6 h, and the own clock tree check fails (core_clk skew 163.0 ps) |
-| Repaired layout after the release | both levels signed off again, every own check and flat timing | `brx_lane` SIGNOFF PASS (28 checks, also `--release`) and its own checks; the top reached its first ECO round, whose routing ended at 4,242 router violations and then stopped on a script edited during the run | 026 | open: the top is to be run again from its ECO stage |
+| Repaired layout after the release | both levels signed off again, every own check and flat timing | `brx_lane` SIGNOFF PASS (28 checks, also `--release`) and its own checks (026); `gloxinia_brx` SIGNOFF PASS (29 checks, under `--record`), flat timing and every own check, `make handoff` (027) | 026, 027 | met; not a release (run 027 resumed twice with stages added) |
 
 What is closed: the specification, interface, integration and review
 documents, the reference model and its cases, the RTL of both levels at
@@ -330,16 +354,21 @@ marker is in the RTL, the reference model and the testbench, and the
 specification, interface and integration notes state the flag edges,
 the engine's overhead of 16 cycles (`make -C formal chain`) and the
 reset and restart edges; the partition is signed off on that RTL's bench
-(run 026).
+(run 026), and the top of the repaired layout with flat timing and every
+own check (run 027).
 
 What is open (`signoff/pending` holds no row):
 
-- The repaired layout (run 026) is not signed off at the top. Its top
-  must be run again from the ECO stage (`make top-gds`, which reruns
-  from the first stage whose inputs changed), then signed off with flat
-  timing and the own checks, and `make handoff` made. The top's IR drop
-  with 28 VSS feed points and its `core_clk` skew over all sinks are not
-  measured on it (run 025: 1.89% VSS; 163.0 ps at SS against 100 ps).
+- The repaired layout is signed off (partition run 026, top run 027)
+  but is no release: run 027 was started three times in one build
+  folder, with the reroute and threshold swap stages added between the
+  starts. One clean `make signoff` of the current commit, which also
+  reroutes every net a third time when the last ECO round leaves router
+  violations, is not yet run and would take over 6 h.
+- The last ECO round's reroute of only its changed nets ended at 1,605
+  router violations in run 027 (51 in run 025), and the reroute stage
+  that mends it costs about 55 minutes and moves setup by several ps,
+  which the threshold swap stage then mends (41 cells in run 027).
 - The tree stage balances the partition branches on placement wires,
   which put `u_lane2`'s pin 92 ps earlier than the routed wires did (run
   017); the ECO's clock session corrects it. A trial that balanced on a
@@ -360,23 +389,24 @@ What is open (`signoff/pending` holds no row):
   reroute of every net (69 minutes) and the last round's router
   attempts (about 90 minutes, two stopped by DRT-1231 on untouched SE
   pins), not by the spares.
-- The top with spare cells is signed off (run 025, SIGNOFF PASS 30
-  checks), the ECO guard's readback passed in both rounds and flat
-  timing passes, but the own clock tree check fails on `core_clk` skew
-  (163.0 ps at SS, limit 100): `u_lane2`'s routed branch arrives 80 ps
+- In run 025 the own clock tree check failed on `core_clk` skew
+  (163.0 ps at SS, limit 100): `u_lane2`'s routed branch arrived 80 ps
   later than in release 1.0 and the ECO's clock step, capped at a
-  latest sink of 570 ps, adds no stage. Which net or layer of that
-  branch takes the 80 ps is not found. The top's release bars of run
-  025 are not on record (the run had not ended). The last ECO round's router ended with 51 violations
-  in its own report that the sign-off routing, drc and lvs checks do not
-  find; the cause is not found, and the flow does not stop on the
-  router's count.
+  latest sink of 570 ps, added no stage. In runs 026 and 027 that branch
+  read 318.5 ps at its pin (its last net detours round `u_lane3` through
+  the gap), the clock step added 8 stages and the check passes (84.1 ps);
+  the detour itself stays. The top's release bars of run 025 are not on
+  record (the run had not ended). Its last ECO round's router ended with
+  51 violations in its own report that the sign-off routing, drc and lvs
+  checks did not find; the cause is not found. Since commit f72147f the
+  flow routes every net again after a last round that leaves any.
 - The metal-only ECO that the spares serve has not been tried, and the
   cause of the DRT-1231 stops that make the flow's ECO route every net
   again is not found (design review S3). The four stops of runs 025 and
   026 were all at untouched pins (two SE, one SI, one adder CON) 1.6 to
   5.3 um from new hold buffers; opening the `scan_en` leaf nets near the
-  changes did not prevent them (run 026).
+  changes did not prevent them (run 026). Run 027's last round stopped
+  at an SE pin and again at the same adder CON pin as run 026.
 - The four-state simulation reads only the outputs, and its elaboration
   defines `SYNTHESIS`, so the RTL's assertions are not in it; they run in
   the Verilator bench (design review case 26).
