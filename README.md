@@ -460,7 +460,7 @@ four-state simulation, each with its bad-input test.
 
 The flow stages of each level are make targets, for example
 `make lane-place`, `make lane-final lane-gds lane-abstract` and
-`make top-place top-cts top-grt top-grt-repair top-route top-eco top-eco-last top-eco-reroute top-eco-slew top-final top-gds`, each saving a database in
+`make top-place top-cts top-grt top-grt-repair top-route top-eco top-eco-last top-eco-reroute top-eco-slew top-eco-vt top-final top-gds`, each saving a database in
 `build/LEVEL/`. A stage reruns when the content of its inputs changes.
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each,
 then the own checks, and last `make handoff`, which builds the views for
