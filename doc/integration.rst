@@ -873,7 +873,8 @@ The repaired layout (the release marker rule of the specification,
 section 6.1, in the RTL; the feed points of section 7.1) is run 026's
 partition and run 027's top. ``brx_lane`` gives SIGNOFF PASS (28
 checks, also under ``--release``) and ``gloxinia_brx`` SIGNOFF PASS (29
-checks, in a run with ``--record`` that wrote its figures), with setup
+checks in a run with ``--record`` that wrote its figures, then 30 under
+``--release``), with setup
 +4.9 ps at SS and hold +8.5 ps at FF. Flat timing on those sign-off
 outputs passes in both modes (func setup +3.3 ps at SS, hold +8.5 ps at
 FF), as do ``core_clk`` skew and insertion (84.1 ps and 538.9 ps at SS),

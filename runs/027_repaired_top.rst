@@ -131,6 +131,12 @@ drc, mutants and record checks had not run when it was stopped.
 Threshold swap
 ==============
 
+The stage's footprint comparison was run once by hand on pairs of the
+kit's masters (a short OpenROAD script that evaluates the stage's
+procedure, not committed): it accepts BUFx2, INVx1 and FAx1 against
+their SLVT flavours and rejects BUFx2 against BUFx4 and NAND2x1 against
+NOR2x1, for which the stage stops.
+
 The swap stage swapped the cells of the paths under 5 ps at SS to the
 SLVT flavour of the same cell, which keeps every wire:
 
@@ -180,9 +186,17 @@ ran on the same build outputs in a folder of its own
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS gloxinia_brx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its figures equal the plain run's. The new figures of ``runs/signoff.csv``
-are this run's; a plain run that compares against them has not been
-made.
+Its figures equal the plain run's. ``signoff run --release`` then ran
+on the same outputs in a folder of its own
+(``build/signoff/gloxinia_brx_release``, 01:40 to 02:16, beside a CI
+run), against the new figures in ``runs/signoff.csv``:
+
+::
+
+    PASS  slack        36 of 36 items passed, 474 s
+    PASS  drc          3 of 3 items passed, 2060 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gloxinia_brx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Figures of the sign-off run (``report.json``):
 
@@ -266,8 +280,8 @@ Not run
 =======
 
 The partition was not built or signed off again in this run (run 026's
-stand). ``signoff run --release`` did not run on the top. The layout is
-not a release: it comes from three ``make signoff-top`` starts in one
+stand). The layout is not a release, though the top passes the sign-off
+command's release bars: it comes from three ``make signoff-top`` starts in one
 build folder with two stages added between them, not from one ``make
 signoff`` of one commit, and a clean run of the whole flow at 14 threads
 takes over 6 hours (run 025: 6 h 53 min to the top's sign-off, before

@@ -22,7 +22,7 @@ a clean checkout with an empty build folder.
 |---|---|---|---|---|
 | 1.0 | commit aed1b56 | runs/023_release.rst (added in commit 08546d8) | SIGNOFF PASS `brx_lane` 28 checks, `gloxinia_brx` 30 checks, also under `--release` | released; `git checkout aed1b56` and `make signoff` rebuild it |
 | 1.1 | commit 436b8ad (run 025) | runs/025_release.rst (run 025), runs/024_spares.rst (first pass) | run 025: SIGNOFF PASS `brx_lane` 28 checks and `gloxinia_brx` 30 checks, with the spares | not made: the own clock tree check fails (`core_clk` flat skew 163.0 ps at SS against 100), and the run took 6 h 53 min to the top's sign-off |
-| 1.2 (repairs) | not made; layout of runs 026 (partition) and 027 (top), flow of commit 531065b | runs/026_repaired_layout.rst (run 026), runs/027_repaired_top.rst (run 027) | run 026: SIGNOFF PASS `brx_lane` 28 checks, also under `--release`; run 027: SIGNOFF PASS `gloxinia_brx` 29 checks under `--record` (figures written to `runs/signoff.csv`; the plain run before it failed only the record check, on a wire length 3.0% under release 1.0's); flat timing and every own check pass | signed off, not a release: run 027 was started three times in one build folder with two stages added; `make handoff` built the views |
+| 1.2 (repairs) | not made; layout of runs 026 (partition) and 027 (top), flow of commit 531065b | runs/026_repaired_layout.rst (run 026), runs/027_repaired_top.rst (run 027) | run 026: SIGNOFF PASS `brx_lane` 28 checks, also under `--release`; run 027: SIGNOFF PASS `gloxinia_brx` 29 checks under `--record` (figures written to `runs/signoff.csv`; the plain run before it failed only the record check, on a wire length 3.0% under release 1.0's), then 30 checks under `--release` (record 21 of 21); flat timing and every own check pass | signed off, not a release: run 027 was started three times in one build folder with two stages added; `make handoff` built the views |
 
 ### Repaired layout (runs 026 and 027)
 
@@ -88,7 +88,8 @@ paths under 5 ps to SLVT, which changes no wire (41 cells). The top's
 sign-off on that layout passed every check but the record check, whose
 wire length was 3.0% under release 1.0's (518,307 against 534,096 um);
 `signoff run --record` then gave SIGNOFF PASS (29 checks) and wrote the
-figures to `runs/signoff.csv`: setup +4.9 ps at SS, hold +8.5 ps at FF,
+figures to `runs/signoff.csv`, and `signoff run --release` SIGNOFF PASS
+(30 checks, record 21 of 21): setup +4.9 ps at SS, hold +8.5 ps at FF,
 worst slew 317.5 ps, IR drop 1.81% VDD and 1.63% VSS with 28 feed
 points a rail, 6,665.0 um2 of cells, die 76,479 um2, 98.47 mW. Flat timing with all four
 placements passes (func setup +3.3 ps at SS, hold +8.5 ps at FF; shift setup +226.9 ps at SS, hold +8.5 ps at FF),
@@ -331,7 +332,7 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` | met, in CI |
 | Spare cells | islands at both levels, every cell within 20 um, about 1% of cells | 9 islands, 189 cells (0.76%), worst reach 18.09 um in the partition; 19 islands, 399 cells (0.97%), 18.98 um at the top, 200 fence buffers out of reach | 024 (placed databases, floorplan check), 025 (sign-off) | met; both levels signed off with them in run 025 |
 | Release 1.1 in one session | one `make signoff` of one commit, at most 6 h, SIGNOFF PASS at both levels | run 025 (commit 436b8ad, one uninterrupted run): SIGNOFF PASS at both levels with the spares, the top's after 6 h 53 min; run 024, the first pass, stopped at the top's tree stage (fixed in 4c5ed25) and the first ECO round's guard (fixed in 8001dab) | 025, 024 | open: over 6 h, and the own clock tree check fails (core_clk skew 163.0 ps) |
-| Repaired layout after the release | both levels signed off again, every own check and flat timing | `brx_lane` SIGNOFF PASS (28 checks, also `--release`) and its own checks (026); `gloxinia_brx` SIGNOFF PASS (29 checks, under `--record`), flat timing and every own check, `make handoff` (027) | 026, 027 | met; not a release (run 027 resumed twice with stages added) |
+| Repaired layout after the release | both levels signed off again, every own check and flat timing | `brx_lane` SIGNOFF PASS (28 checks, also `--release`) and its own checks (026); `gloxinia_brx` SIGNOFF PASS (29 checks under `--record`, then 30 under `--release`), flat timing and every own check, `make handoff` (027) | 026, 027 | met; not a release (run 027 resumed twice with stages added) |
 
 What is closed: the specification, interface, integration and review
 documents, the reference model and its cases, the RTL of both levels at
