@@ -1388,6 +1388,28 @@ with the reset edge checks, which also run alone with
      - every bench run but ``mac_port``
      - Every cycle of each window is compared with the case's expected
        words, and ``sts_flags`` and the accepted beats at its end.
+   * - Malformed packets
+     - ``config``
+     - Before its bursts the case sends 21 malformed packets of section
+       9.1: two of unknown types, a descriptor that ends on its first beat
+       and one that runs to a third, a register that does not end on its
+       beat, a descriptor with each reserved bit of its first beat (27 to
+       31) set and one with bit 16 of its second beat set, P of 31 and 241,
+       W of 0 and 9, L of 0, a register with bit 32 set, one with data
+       above ``REL_SHIFT``'s width, registers at 0x06 and 0x80, and a tap
+       store header with bit 0 set. The model drops each, and the window's
+       comparison shows any that the block keeps where it changes a burst
+       or a flag.
+   * - Lane faults
+     - ``lane_faults``
+     - Six words of skew at the worst lane phase with the release edge
+       checked, two markers in a row dropped on every lane with the
+       alignment kept, a corrupted marker and three dropped markers that
+       end it. A lane 40 ps fast and one 40 ps slow must end the alignment
+       with bit 0 set before the lane presents its next marker, counted
+       from a drift that starts 16 to 64 words after a marker, so the
+       buffer's overflow and underflow flags (sections 3.5 and 3.6) and
+       not a later marker check end it.
    * - Each reset alone
      - ``lane_reset``
      - Each lane reset and the core reset alone, 16 cycles each. After each

@@ -1451,12 +1451,26 @@ module gloxinia_brx_tb;
   endtask
 
   // A lane 40 ps fast overflows its buffer, and one 40 ps slow underflows it.
-  // Either ends the alignment. The lane is then reset onto the nominal
-  // frequency with a lag inside the skew budget. With miss_confirm the first
-  // slot after the marker that the lane finds in HUNT is dropped, so CONFIRM
-  // fails once.
+  // Either ends the alignment through the buffer's flag: an overflow makes
+  // the core side flush (specification section 3.5) and an underflow sets
+  // the read side's flag (section 3.6), and either takes lane_ok low. The
+  // drift starts just after the lane presents a marker, and the alignment
+  // must be lost before it presents the next one: a buffer that drops its
+  // writes without the flag would show only when a marker is read, which
+  // is after the marker reaches the pins. At 40 ps a word the lane gains or
+  // loses a word every 31 words, so 16 words of the buffer take about 500
+  // of the 2,048 words of a marker period. The lane is then reset onto the
+  // nominal frequency with a lag inside the skew budget. With miss_confirm
+  // the first slot after the marker that the lane finds in HUNT is dropped,
+  // so CONFIRM fails once.
   task automatic lane_off_frequency(int lane, longint drift_ps, bit miss_confirm, string label);
-    int waited = 0;
+    int          waited = 0;
+    logic [15:0] period;
+    logic [10:0] first;
+    while (lane_word_now[lane][10:0] < 11'd16 || lane_word_now[lane][10:0] > 11'd64)
+      @(negedge core_clk);
+    period              = lane_word_now[lane][26:11];
+    first               = lane_word_now[lane][10:0];
     loss_expected       = 1'b1;
     lane_drift_ps[lane] = drift_ps;
     while (aligned_seen && waited < 5000) begin
@@ -1468,8 +1482,12 @@ module gloxinia_brx_tb;
       fail($sformatf("%s: lane %0d %0d ps off kept the alignment for %0d cycles",
                      label, lane, drift_ps, waited));
     else
-      $display("%s: lane %0d %0d ps off lost the alignment after %0d cycles",
-               label, lane, drift_ps, waited);
+      $display("%s: lane %0d %0d ps off from word %0d after marker %04h lost the alignment after %0d cycles, at word %0d after marker %04h",
+               label, lane, drift_ps, first, period, waited,
+               lane_word_now[lane][10:0], lane_word_now[lane][26:11]);
+    if (!aligned_seen && lane_word_now[lane][26:11] != period)
+      fail($sformatf("%s: lane %0d lost the alignment only after it presented marker %04h",
+                     label, lane, period + 16'd1));
     wait_cycles(4);
     $display("%s: sts_flags %02h", label, sts_flags);
     if (sts_flags[0] !== 1'b1)

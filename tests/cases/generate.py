@@ -382,7 +382,8 @@ def config_case(collision=None):
         [(0, bm.Descriptor(40, 500, 64, 2, 1, 8).beats()[0][1]), (0, 8), (1, 0)],
     ]
     good = bm.Descriptor(40, 500, 64, 2, 1, 8).beats()
-    bad.append([(0, good[0][1] | 1 << 27), good[1]])
+    for reserved in range(27, 32):
+        bad.append([(0, good[0][1] | 1 << reserved), good[1]])
     bad.append([good[0], (1, good[1][1] | 1 << 16)])
     bad.append([(1, 0x02 << 56 | 0x00 << 48 | 1 << 32 | 3)])
     bad.append([(1, 0x02 << 56 | 0x02 << 48 | 0x10)])
