@@ -325,8 +325,8 @@ clocks' uncertainty. Placement figures are with ideal clocks.
 | Die area goals | 6,700 um2 partition, 77,000 um2 top | 6,679.6 um2 (020, 026), 76,338 um2 (022), 76,479 um2 (027) | 020, 022, 026, 027 | met (sign-off goals check) |
 | Utilization | 58% partition, 52% top | 56.8% routed (020), 57.3% (026); top 52.5% routed with the band at 112 rows (022, as 021; 51.1% in run 018), 52.1% with 114 rows (027) | 020, 022, 026, 027 | met |
 | SLVT share | at most 32% | 5.0% partition; 3.3% top, 4.5% flat (022); 3.2% top after the threshold swap, 4.5% flat (027) | 020, 022, 027, `make slvt-share` | met |
-| Mutants | 26 of 30, 14 of 20 | top's draw 30 of 30, 17 of 20 (bench of a363702); partition's draw 29 of 30, 19 of 20 with seven bench runs (28 and 17 with `workload` alone, up to run 023) | bench of a363702; partition bench of 9c8bf2b and c79b25e | met |
-| Line and branch coverage | 90% | 99.52% and 98.04% | bench of a363702 | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | top's draw 30 of 30, 17 of 20; partition's draw 29 of 30, 19 of 20 with eight bench runs (28 and 17 with `workload` alone, up to run 023) | bench of commit c42f528, which also catches a parser that ignores reserved bit 31 of a descriptor and a lane buffer that clears its overflow flag in every cycle out of reset and flush | met, in CI |
+| Line and branch coverage | 90% | top 99.52% and 98.06%, partition 99.30% and 98.17% | bench of commit c42f528 | met, in CI |
 | Static IR drop | 2.5% top, 0.5% partition | 0.22% VDD, 0.25% VSS partition; top 1.81% VDD, 1.63% VSS at run 027's sign-off with 28 feed points a rail, none over the notch (run 025: 1.82%, 1.89% with 33 VSS points; release 1.0: 1.88%, 1.64%), an estimate on the SRAMs' stated power | 014, 027, 025, 022 | met |
 | Release 1.0 from a clean checkout | SIGNOFF PASS at both levels, own checks, views | SIGNOFF PASS `brx_lane` (28 checks) and `gloxinia_brx` (30 checks), also under `--release`; every own check passes; `make handoff` built | 023 (commit aed1b56) | met |
 | Four-state reset simulation | no unknown control output | none in 600 cycles | `make four-state` | met, in CI |
